@@ -157,7 +157,14 @@ signoff-early: $(BUILD)/global_place/bjp.odb
 # sign-off run in both modes at every corner, then the project's own checks
 .PHONY: signoff signoff-run
 signoff: backend
+	$(MAKE) power-sources
 	status=0; $(MAKE) signoff-run || status=1; $(MAKE) -k checks || status=1; exit $$status
+
+# The static drop analysis feeds the grid only at the strap ends on the die edges, where
+# the tile's mesh meets ours. The list follows the final grid and is committed with it.
+.PHONY: power-sources
+power-sources: $(BUILD)/final/bjp.odb
+	python3 scripts/power_sources.py $(BUILD)/final/bjp.def signoff/power_sources.toml
 
 signoff-run:
 	signoff run signoff/bjp.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/bjp
