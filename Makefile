@@ -32,6 +32,25 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/backend.mk
 
+# Pictures of the final layout: the floorplan with a small copy for the README, and the
+# power grid over the static drop that the sign-off run left in IR_DIR
+IR_DIR ?= $(BUILD)/signoff/bjp/ir
+
+.PHONY: pictures
+pictures: $(BUILD)/final/floorplan.png $(BUILD)/final/floorplan_small.png $(BUILD)/final/drop_map.png
+
+$(BUILD)/final/floorplan.tsv: $(BUILD)/final/bjp.odb flow/picture.tcl
+	PICTURE_ODB=$< PICTURE_DATA=$@ $(call run_layout,flow/picture.tcl,$(@D)/picture.log)
+
+$(BUILD)/final/floorplan.png: $(BUILD)/final/floorplan.tsv scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py $< --source $(BUILD)/final/bjp.odb --width 1600 --out $@
+
+$(BUILD)/final/floorplan_small.png: $(BUILD)/final/floorplan.tsv scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py $< --width 600 --out $@
+
+$(BUILD)/final/drop_map.png: $(BUILD)/final/bjp.odb $(wildcard $(IR_DIR)/*.voltage.csv) scripts/drop_map.py scripts/floorplan_picture.py signoff/bjp.limits.toml
+	$(PYTHON_EXE) scripts/drop_map.py --def $(BUILD)/final/bjp.def $(addprefix --lef ,$(LEF_FILES)) --ir-dir $(IR_DIR) --limits signoff/bjp.limits.toml --out $@
+
 .PHONY: all synth floorplan scan_swap global_place scan_stitch place timing picture check-floorplan FORCE
 
 all: place timing picture
