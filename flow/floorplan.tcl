@@ -131,19 +131,20 @@ foreach {left right} $store {
     set x [expr {$x + $store_width + $store_gap}]
 }
 
-# Working queue: two facing pairs stacked at the top of the west column, beside the
-# field, each pair around its own pin channel
+# Working queue: two facing pairs stacked flush with the south edge beside the field,
+# each pair around its own pin channel. The queue draws the most current per area of
+# the block, so it sits next to the edge that feeds the grid.
 set queue [instances_of fakeregfile_64x64]
 set queue_width 8.36
 set queue_height 28.0
 set queue_channel 6.0
 set halo 2.0
-set x [on_sites [expr {$field_left - 2 * $halo - 2 * $queue_width - $queue_channel}]]
-set y [expr {$store_height - $queue_height}]
+set queue_left [on_sites [expr {$field_left - 2 * $halo - 2 * $queue_width - $queue_channel}]]
+set y [expr {$queue_height + 2 * $halo}]
 foreach {left right} $queue {
-    place_macro -macro_name $left -location [list $x $y] -orientation MY -exact
+    place_macro -macro_name $left -location [list $queue_left $y] -orientation MY -exact
     snap_to_tracks $left
-    place_macro -macro_name $right -location [list [expr {$x + $queue_width + $queue_channel}] $y] -orientation R0 -exact
+    place_macro -macro_name $right -location [list [expr {$queue_left + $queue_width + $queue_channel}] $y] -orientation R0 -exact
     snap_to_tracks $right
     set y [expr {$y - $queue_height - 2 * $halo}]
 }
@@ -184,11 +185,16 @@ make_fence pass_east [list [expr {$width - $pass_column}] $pass_low $width $pass
 # taps and endcaps, rows cut around the macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo -halo_width_y $halo
 
-# Power grid: M1 rails and M2 followpins, straps on M8 and M9 only. The M9 straps
-# of one net repeat every 4.32 um, so every working-queue macro (8.36 um wide) holds
-# a strap of each net clear of its edges, where stacks are dropped for spacing. The
-# cut pitch keeps the V6 and V8 cuts of the stacks at the deck's spacing, and two
-# columns of cuts keep each stack narrow for the signal tracks below.
+# Power grid: M1 rails and M2 followpins, and M9 straps as wide as the deck allows with
+# the 1.0 um that a long M9 edge needs to its neighbours. No M8 is drawn: over the rows it
+# would cut the other net's rails off from M9, and a V7 must be exactly as wide as the M8
+# it lands on, so M8 bands would only join M9 straps and would take the macros' stacks
+# from under them. The cut pitch keeps the V6 and V8 cuts of the stacks at the deck's
+# spacing. The stacks stay narrower than the strap, so that their M5 and M7 pads keep
+# to the deck's widths.
+set strap_width 2.0
+set strap_pitch 6.0
+set strap_offset 0.5
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -196,18 +202,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
-# The M8 straps stand only over the macros: over the rows they would cover the
-# followpins of the other net and cut them off from M9. The macros join the M9
-# straps straight from their M4 supply pins, with one row of cuts per stack to keep
-# the landing pads on M6 small where the pass-through crosses the field.
 define_pdn_grid -macro -name macros -cells {fakeram_256x128 fakeregfile_64x64} -halo [list $halo $halo $halo $halo] -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M8 -width 0.24 -pitch 4.32 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_rows 1
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_rows 1 -max_columns 4
 pdngen
 
 # Pins come after the grid, so that the north and south pins can keep clear of its stacks.
@@ -309,7 +309,7 @@ proc span {edge from to} {
 }
 set_io_pin_constraint -region [span top 0 [expr {90 * $scale}]] -pin_names [get_ports {csr_*}]
 set_io_pin_constraint -region [span top [expr {120 * $scale}] $width] -pin_names [get_ports {residual_* result_*}]
-set_io_pin_constraint -region [span bottom 0 [expr {$field_left - $halo}]] -pin_names [get_ports {reg_* core_rst_n}]
+set_io_pin_constraint -region [span bottom 0 [expr {$queue_left - $halo}]] -pin_names [get_ports {reg_* core_rst_n}]
 set_io_pin_constraint -region [span bottom [expr {$field_right + $halo}] $width] -pin_names [get_ports {scan_*}]
 place_pins -hor_layers M4 -ver_layers M5 {*}$excluded
 

@@ -83,20 +83,20 @@ foreach {left right} $store {
 set field_left [[[lindex $store 0] getBBox] xMin]
 set field_right [[[lindex $store end] getBBox] xMax]
 set field_top [[[lindex $store 0] getBBox] yMax]
-set queue_top 0
+set queue_bottom [$core yMax]
 foreach inst $macros {
     if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
         set box [$inst getBBox]
-        set queue_top [expr {max($queue_top, [$box yMax])}]
-        if {[$box xMax] > $field_left || [$box yMin] < $field_top / 4} {
-            fault "queue macro [$inst getName] is not in the upper west column"
+        set queue_bottom [expr {min($queue_bottom, [$box yMin])}]
+        if {[$box xMax] > $field_left || [$box yMax] > $field_top} {
+            fault "queue macro [$inst getName] is not in the west column beside the field"
         }
     }
 }
-# The queue's pins go on the M4 tracks, which can take its top up to one pitch below the store's.
+# The queue's pins go on the M4 tracks, which can lift its bottom up to one pitch off the edge.
 set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
-if {$queue_top > $field_top || $queue_top <= $field_top - $pitch} {
-    fault "the working queue does not reach the top of the west column"
+if {$queue_bottom < [$core yMin] || $queue_bottom >= [$core yMin] + $pitch} {
+    fault "the working queue is not flush with the south edge"
 }
 
 # keep-outs: no standard cell within the 2 um halo of a macro
