@@ -82,3 +82,21 @@ the utilisation counts cells, taps and macros over the core.
      - none
      - 0 router markers, deck not run
      - drop 4.14% VDD, 3.59% VSS; 20 slew violations
+   * - grid trials t0 to t2 (``grid_trials.rst``)
+     - this floorplan's parent
+     - detailed placement, own drop analysis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drop 13.8%, 10.5%, 18.5% (estimates)
+   * - queue south, 2.0 um M9 (``grid_trials.rst``)
+     - floorplan of this record's commit
+     - GDS, sign-off drc, grid, routing, ir, slack, electrical
+     - +68.2 ps
+     - 0
+     - +2.5 ps
+     - none
+     - 0 judged markers; 6 slew misses; drop 8.0% / 8.1%
+     - not judged
