@@ -102,14 +102,16 @@ functional mode.
 Power
 =====
 
-The block's grid uses M8 and M9. Its M9 straps, 0.8 um wide and 4.32 um apart,
-alternating VDD and VSS, run north to south over the whole block and are its
-supply pins. The drop analysis feeds every strap at its north and south ends,
-where the tile's straps are taken to continue into the block. With that feed the
-working-queue macros in the upper west column see 14.4% of drop on VDD and 12.7%
-on VSS, against the 3% limit, and this is open. Supply points along the straps,
-such as bumps over the block, would bring the drop well within the limit. The
-block's own share of the tile's drop budget needs to be agreed for that case.
+The block's supply pins are its M9 straps, 2.0 um wide and 6.0 um apart for each
+net, VDD centred at x = 3.5 + 6k um and VSS at x = 6.5 + 6k um, which run north to
+south over the whole block. The tile's M9 straps must meet ours at the north and
+south edges on the same pitch, width and offsets. The block has no M8, so the
+tile's M8 straps meet nothing at the west and east edges. The drop analysis feeds
+each net only at those strap ends and assumes no bump or pad over the block, so the
+specification's 3% is the block's own share, measured from its edges. The feed
+points are written from the final DEF by ``scripts/power_sources.py`` into
+``signoff/power_sources.toml``. With that feed the working-queue macros see 8.0% on
+VDD and 8.1% on VSS in sign-off, and this is open.
 
 At full load the standard cells of the block draw 13.2 mW at the typical corner,
 without the pass-through, and each of the eight SRAM macros is taken at 3 mW.

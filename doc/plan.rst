@@ -879,8 +879,12 @@ macros are 84 um tall, two thirds of the height, and block M1 to M4 only. All
 their signal pins lie on one long edge on M4, so they stand upright and are never
 turned. Each pair's two macros face one shared 15 um pin channel, the west macro
 in MY (pins facing east) and the east macro in R0 (pins facing west). The
-working-queue macros stand in the upper west column, next to the extractor and
-below the CSR pins. The lanes sit in the north row directly above the macro
+working-queue macros stand in the west column beside the field, as two facing
+pairs stacked flush with the south edge. Each queue macro draws about 11 mA at full
+load (its own power and the 3 mW for IR analysis) in 8.4 x 28 um, the highest
+density in the block, and the grid is fed only at the die edges, so the queue sits
+at the edge nearest to it. The extractor reaches it from the north over about
+40 um. The lanes sit in the north row directly above the macro
 field, so the lane-to-bank wires run down on M5 and M7 into a pin channel.
 
 Regions
@@ -917,7 +921,7 @@ repair add 7 to 16 points.
      - 56.5%
    * - west column
      - x 0-50.0, y 0-84
-     - extractor, working queue (936 um2 of macros), pass stage 1, register port, crossing, sequencer
+     - extractor, working queue (936 um2 of macros, at the south edge), pass stage 1, register port, crossing, sequencer
      - 987
      - 39.7%
    * - east column
@@ -932,10 +936,25 @@ pairs, where the store's address and data registers sit beside the macros.
 Power grid and clock
 --------------------
 
-Signals route on M1 to M7. Power uses the M1 rails with M2 followpins and straps
-on M8 and M9, with via stacks down at each crossing and onto the macros' M4
-supply pins. Static IR drop must stay within 3% per rail, with 3 mW for each of
-the eight SRAM macros. The core clock enters at the middle of the south edge. The
+Signals route on M1 to M7. Power uses the M1 rails with M2 followpins and M9 straps,
+2.0 um wide every 6.0 um for each net (centres of VDD from x 3.5 um, of VSS from x 6.5 um), with
+via stacks down to the rails at each crossing and onto the macros' M4 supply pins.
+Static IR drop must stay within 3% per rail, with 3 mW for each of the eight SRAM
+macros. The tile feeds the block only at the ends of its straps on the die edges.
+
+The drop budget at full load (67 mW with the macros, 96 mA on each net) is set by
+the queue column. Its four macros draw 44 mA between them, and the two west ones
+share one VDD strap, which carries up to 14 mA from the south edge. The 2.0 um strap
+has 0.2 ohm for each um, so the run to the upper macro's centre (46 um) drops about
+46 mV, and the macro's two-cut stacks drop about 10 mV more. The store banks, 7.9 mA
+each over 84 um, drop about 10 mV, and the rows under 5 mV. A lateral path on M8
+would spread the queue's current over the field's straps, but a V7 must be exactly
+as wide as the M8 it lands on, and a long M8 edge needs 1.0 um to every other M8
+shape, so M8 bands over the macros take away the stacks under them, and M8 over the
+rows cuts the other net's rails off from M9. The grid therefore has no M8. The drop
+is not met (8.0% in sign-off, record ``runs/grid_trials.rst``).
+
+The core clock enters at the middle of the south edge. The
 macros' clock pins are balanced early on the tree, before hold buffers are added,
 because their 50 ps hold applies at all corners. The clock gates are placed with
 their registers.

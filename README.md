@@ -8,7 +8,7 @@ one flat block on ASAP7 at 850 MHz with fine-grained clock gating, about 50,000 
 eight SRAM macros, and it carries the tile's 528-bit memory return bus across its outline on
 two flop stages.
 
-![layout](runs/layout.png)
+![floorplan](runs/floorplan.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/design_review.rst](doc/design_review.rst)
@@ -16,60 +16,61 @@ keeps the review table. The run records are in [runs/](runs/).
 
 ## Targets and results
 
-The figures come from the whole sign-off run on the layout of commit `d6b34c6` (record
-[runs/first_full_pass.rst](runs/first_full_pass.rst)) and from the project's own checks on the
-same final netlist, unless the row says otherwise. The SRAM macros have only typical timing
-and power views, so every figure that touches them is an estimate.
+The layout of the current floorplan (working queue at the south edge, 2.0 um M9 straps,
+commit `96af1eb`) was judged by a partial sign-off run, `signoff run --only
+drc,grid,routing,ir,slack,electrical` (record [runs/grid_trials.rst](runs/grid_trials.rst)).
+The other figures come from the whole sign-off run on the earlier layout of commit `d6b34c6`
+(record [runs/first_full_pass.rst](runs/first_full_pass.rst)) and from the project's own
+checks on that final netlist; the RTL and the flow after the floorplan are the same, but those
+checks have not been repeated on the new layout. The SRAM macros have only typical timing and
+power views, so every figure that touches them is an estimate.
 
-| target | specification | measured | state |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns), 35 ps uncertainty | +36.0 ps worst slack, both modes | met |
-| core clock, hold at FF | 8 ps uncertainty | +5.0 ps worst slack, both modes | met |
-| register clock | 200 MHz, asynchronous | met in both modes | met |
-| port budgets, drive and load | as the locked limits give them | sdc and clocks checks pass | met |
-| scan | 8 chains, shift at 100 MHz | 8 chains of 1,548 flops, shift simulated through each | met |
-| apply throughput | 64/lanes cycles per 8x8 block | 16 cycles at 4 lanes | met |
-| inversion | at most 400 cycles per 8x8 block at four lanes | 326 cycles | met |
-| size | about 50,000 cells, lanes 2 to 8 | 42,179 synthesized, 52,838 placed without fill and taps, 4 lanes | met |
-| outline | 1.6:1, 54% at the start | 200.934 x 125.55 um, 54.3% at the floorplan, 58.0% final | met |
-| SLVT share | at most 35% of cells | 0.0% | met |
-| idle power | at most 15% of full load | 1.594 mW, 12.1% of 13.225 mW (own check) | met |
-| quarter-rate power | at most 40% of full load | 4.624 mW, 35.0% (own check) | met |
-| static IR drop | at most 3% per rail, 3 mW per SRAM | 14.4% VDD, 12.7% VSS at a working-queue macro | open |
-| DRC | no class of error beyond a stock block's | 28 M5.W.3 and 136 M7.W.2 markers at the grid stacks over the working-queue macros | open |
-| LVS, equivalence, crossings, gate-level simulation, coverage, mutants | pass | pass | met |
+| target | specification | measured | run | state |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns), 35 ps uncertainty | +68.2 ps worst slack, both modes | `96af1eb`, partial | met |
+| core clock, hold at FF | 8 ps uncertainty | +2.5 ps worst slack, both modes | `96af1eb`, partial | met |
+| register clock | 200 MHz, asynchronous | met in both modes | `96af1eb`, partial | met |
+| slew, capacitance | 320 ps, Liberty limits | 6 pins over 320 ps at SS (worst 445 ps) | `96af1eb`, partial | open |
+| port budgets, drive and load | as the locked limits give them | sdc and clocks checks pass | `d6b34c6`, whole | met |
+| scan | 8 chains, shift at 100 MHz | 8 chains of 1,548 flops, shift simulated through each | `d6b34c6` | met |
+| apply throughput | 64/lanes cycles per 8x8 block | 16 cycles at 4 lanes | testbench | met |
+| inversion | at most 400 cycles per 8x8 block at four lanes | 326 cycles | testbench | met |
+| size | about 50,000 cells, lanes 2 to 8 | 42,179 synthesized, 52,838 placed without fill and taps, 4 lanes | `d6b34c6` | met |
+| outline | 1.6:1, 54% at the start | 200.934 x 125.55 um, 54.3% at the floorplan, 58.0% final | `d6b34c6` | met |
+| SLVT share | at most 35% of cells | 0.0% | `d6b34c6`, own check | met |
+| idle power | at most 15% of full load | 1.594 mW, 12.1% of 13.225 mW | `d6b34c6`, own check | met |
+| quarter-rate power | at most 40% of full load | 4.624 mW, 35.0% | `d6b34c6`, own check | met |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 8.0% VDD, 8.1% VSS at the working-queue macros | `96af1eb`, partial | open |
+| DRC | no class of error beyond a stock block's | no judged marker (55 of 273 windows) | `96af1eb`, partial | met |
+| routing, grid | no marker, every supply pin connected | pass | `96af1eb`, partial | met |
+| LVS, equivalence, crossings, gate-level simulation, coverage, mutants | pass | pass | `d6b34c6`, whole | met |
 
 
 ## What is closed and what is open
 
-The design is **not signed off**. Two whole sign-off runs were made on the layout of commit
-`d6b34c6`. The second, with the configuration of commit `528f7d3`, passed 26 checks, failed
-`drc` and left `ir` open, and wrote [runs/signoff.csv](runs/signoff.csv). Both misses sit at the
-power grid over the working-queue macros in the upper west column: the static IR drop there
-(14.4% and 12.7% against 3%), and two DRC rules broken by the same grid's via stacks. All of
-them stand in [signoff/pending](signoff/pending) with their figures and causes, so the next run
-on this layout gives SIGNOFF OPEN. Everything else that sign-off checks passed: timing in both
-modes at SS, TT and FF with extracted parasitics, clocks, electrical rules, placement, routing,
-the grid's connectivity, LVS, equivalence of the final netlist with the synthesized one and
-with the RTL, clock-domain crossings, the testbench on the RTL and on both netlists, coverage
-and mutants. A grid with an M8 mesh brought the drop to 4.1% and 3.6% but added slew
-violations, and was not taken into the flow ([runs/ir_mesh_trial.rst](runs/ir_mesh_trial.rst)).
+The design is **not signed off**. The static IR drop at the working-queue macros (8.0% and
+8.1% against 3%) and six slew misses on long nets across the store field stand in
+[signoff/pending](signoff/pending) with their figures and causes. The grid now feeds only
+at the strap ends on the die edges, as the supply contract in
+[doc/integration.rst](doc/integration.rst) states; the feed points are generated from the
+final DEF (`make power-sources`). Moving the queue to the south edge and widening the M9
+straps took the drop from 14.4% to 8.0% and removed the stack DRC markers; M8 bands over the
+macros made it worse, because they take the macros' stacks away. The trials and the remaining
+directions are in [runs/grid_trials.rst](runs/grid_trials.rst).
 
-The RTL is frozen at commit `b0a7d24`: the measured standard-cell area of the first full pass
-is 7,964 um2 and the macro area 6,554 um2, and the die and core are fixed at 200.934 x 125.55 um
-(465 rows by 3,721 sites), the outline that 54% utilisation at 1.6:1 gave. Later RTL changes
-need a reason from a report, a review or a failing test.
+The whole sign-off and the project's own checks have not been run on the new layout, and
+`make signoff` has not yet been run in one go from a clean checkout. The last whole run
+([runs/signoff.csv](runs/signoff.csv)) is that of the layout of commit `d6b34c6`, so the
+record check of the next whole run will differ. The proposed grid was not reviewed by a
+separate reviewer before it was built.
 
-Known weaknesses: the testbench does not catch a register port whose core side is reset by
-the core reset (the repeated access it causes falls where the specification allows either
-outcome); equivalence is proved on a copy of the netlist in which every QN-only flop is turned
-to store its data as the RTL does, and the copy's fidelity rests on the cell functions and that
-script; mutants drawn with another seed leave three survivors in the apply unit and the lanes'
-gating that have no better test yet.
+The RTL is frozen at commit `b0a7d24`: the die and core are fixed at 200.934 x 125.55 um
+(465 rows by 3,721 sites).
 
-The steps of `make signoff` were run one at a time with the same commands (`make backend` on
-the main build, the sign-off run on a copy of `build/final`, then `make checks`); the target has
-not yet been run in one go from a clean checkout.
+Known weaknesses: equivalence is proved on a copy of the netlist in which every QN-only flop
+is turned to store its data as the RTL does, and the copy's fidelity rests on the cell
+functions and that script; hold margin at the fast corner is thin (+2.5 ps), with about
+2,000 hold buffers on input-port paths.
 
 
 ## Building and testing
