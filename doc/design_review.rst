@@ -49,10 +49,10 @@ fixed there and then reopened by the second review, whose fix now stands.
      - high
      - The core-side half of the register port is reset by ``reg_rst_n``, and an
        access waits while the core is in reset and runs once.
-     - ``handshake`` (core reset in each cycle of a read and a write). A planted
-       fault that resets the core side from ``core_rst_n`` is not caught at the
-       ports, because with this timing the repeated access only follows a reset
-       within about one core cycle of the access, where either outcome is allowed.
+     - ``handshake`` (core reset before, during and after a STATUS read, a SCRATCH
+       read and a CONTROL.switch write, and a register reset around a SCRATCH
+       write), and a planted fault that resets the core side from ``core_rst_n``,
+       which the ``handshake`` run catches (sign-off ``faults``).
    * - R4
      - Step 0 compared raw CSR bits, so a column of subnormals was not singular
        and the inverse filled with infinity and NaN.

@@ -70,3 +70,8 @@ scheme = "qualified"
 from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_wdata", "u_reg_port.read_hold"]
 reason = "request fields held while reg_req is high and sampled after the synchronised request edge; read data held while the acknowledge level is high"
 
+# design review case R3: the core half of the register port reset by the core reset
+[[fault]]
+name = "reg_port_core_half_on_core_reset"
+patch = "tests/faults/reg_port_core_reset.patch"
+fails = "bench:run/test=handshake,seed=12,verilator+rand+reset+2,verilator+seed+12"

@@ -514,6 +514,10 @@ def directed_cases():
     add_apply_overflow(cases, rng)
     add_invert_overflow(cases, rng)
     add_flushed_pivots(cases, rng)
+
+    rng = random.Random(81)
+    add_alignment_sweep(cases, rng)
+    add_rounding_ties(cases, rng)
     return cases
 
 
@@ -683,6 +687,85 @@ def add_flushed_pivots(cases, rng):
             blocks.append((n, entries, Style(lead=shift)))
     system = cases.add_system(rng, blocks, iterations=2)
     assert all(system.singular)
+
+
+# Chosen lane operations through apply. A block I - N, with N holding a[r] at (r, 4 + r) for
+# r < 4, inverts exactly to I + N. Row r of apply then adds zero products and x[r] around a single
+# FMA(a[r], x[4 + r], x[r]), so the lane of row r meets operands that the case picks.
+
+def exponent_of(word):
+    return ((word >> 23) & 0xFF) - 127
+
+
+def chosen_operation_block(a_row):
+    entries = {(r, r): pattern(1.0) for r in range(8)}
+    entries.update({(r, 4 + r): model.negate(a) for r, a in enumerate(a_row)})
+    return entries
+
+
+def add_chosen_operations(cases, rng, a_rows, operands, iterations):
+    """operands(index, a) gives (b, c) for vector index iteration * blocks + block."""
+    blocks = [(8, chosen_operation_block(a_row), CLEAN) for a_row in a_rows]
+    vectors = []
+    for iteration in range(iterations):
+        xs = []
+        for block, a_row in enumerate(a_rows):
+            x = [0] * 8
+            for r, a in enumerate(a_row):
+                x[4 + r], x[r] = operands(iteration * len(a_rows) + block, a)
+            xs.append(x)
+        vectors.append(xs)
+    system = cases.add_system(rng, blocks, iterations=iterations, vectors=vectors)
+    for xs in vectors:
+        for block, (x, y) in enumerate(zip(xs, system.iteration(xs))):
+            for r, a in enumerate(a_rows[block]):
+                assert system.inverses[block][r][4 + r] == a
+                assert y[r] == model.fma(a, x[4 + r], x[r])
+
+
+def add_alignment_sweep(cases, rng):
+    # The addend's exponent offset e(c) - e(a) - e(b) runs from -50 to 29 in every lane, which
+    # moves the addend from wholly below the product's last place to above its top, where the
+    # product only rounds it. Each offset comes added and subtracted, and with each value of the
+    # addend's two leading fraction bits, which decide whether the sum carries into a new binade.
+    def operands(index, a):
+        offset = -50 + index // 8
+        subtract = index % 2
+        lead = (index // 2) % 4
+        b = normal_value(rng, -8, 8)
+        exponent = exponent_of(a) + exponent_of(b) + offset
+        sign = ((a ^ b) >> 31) ^ subtract
+        c = (sign << 31) | ((exponent + 127) << 23) | (lead << 21) | rng.getrandbits(21)
+        return b, c
+
+    a_rows = [[normal_value(rng, -8, 8) for _ in range(4)] for _ in range(32)]
+    add_chosen_operations(cases, rng, a_rows, operands, iterations=20)
+
+
+def add_rounding_ties(cases, rng):
+    # a * b + c lies exactly halfway between two binary32 values, and only c makes it a tie. With
+    # a = 1 + 2^-23 the product's low 23 bits equal those of b's significand, which are set to
+    # cancel c up to the guard bit. c has 1 to 22 significant bits at the bottom of the product's
+    # 48, so one rounding of the exact sum and a rounding that saw c only as a sticky bit part
+    # ways, in both directions of the tie and for an added and a subtracted c.
+    def operands(index, a):
+        subtract = index % 2
+        width = 1 + (index // 2) % 22
+        low = rng.randint(0, min(3, 22 - width))
+        units = ((rng.getrandbits(width - 1) | 1 | (1 << (width - 1))) if width > 1 else 1) << low
+        significand_b = (1 << 23) + (1 << 22) + (units if subtract else -units)
+        b = (rng.getrandbits(1) << 31) | ((rng.randint(-8, 8) + 127) << 23) | (significand_b - (1 << 23))
+        magnitude = model.round_to_fp32(units * Fraction(2) ** (exponent_of(a) + exponent_of(b) - 46))
+        c = ((((a ^ b) >> 31) ^ subtract) << 31) | magnitude
+        exact = model.value(a) * model.value(b) + model.value(c)
+        last_place = Fraction(2) ** (exponent_of(a) + exponent_of(b) - 23)
+        assert model.value(magnitude) == units * Fraction(2) ** (exponent_of(a) + exponent_of(b) - 46)
+        assert (exact / last_place).denominator == 2
+        return b, c
+
+    a_rows = [[(rng.getrandbits(1) << 31) | ((rng.randint(-8, 8) + 127) << 23) | 1 for _ in range(4)]
+              for _ in range(32)]
+    add_chosen_operations(cases, rng, a_rows, operands, iterations=2)
 
 
 def registers_cases():
