@@ -1,5 +1,6 @@
 # Dentex-BJP implementation flow
 
+.DEFAULT_GOAL := all
 NUM_THREADS ?= 4
 BUILD ?= build
 
@@ -31,6 +32,7 @@ FLOW_COMMON = flow/setup.tcl flow/views.tcl flow/layers.tcl flow/checks.tcl
 include tools/tools.mk
 include scripts/checks.mk
 include flow/backend.mk
+include flow/handoff.mk
 
 # Pictures of the final layout: the floorplan with a small copy for the README, and the
 # power grid over the static drop that the sign-off run left in IR_DIR

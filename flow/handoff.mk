@@ -1,0 +1,117 @@
+# Hand-off package in $(BUILD)/handoff, from the final database, its views and the power runs:
+# layout, abstract, netlist and scan chains, timing models and parasitics of each corner,
+# the constraints of both modes standing alone, power, a check of the timing models and a
+# manifest. Work files of the steps go to $(BUILD)/handoff_work.
+
+include tools/handoff.mk
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_MODES = func shift
+
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,bjp.gds bjp.lef bjp.v scan_chains.txt power.txt liberty_check.txt) \
+	$(foreach corner,$(CORNERS),$(HANDOFF)/bjp_$(corner).lib $(HANDOFF)/bjp_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/bjp_$(mode)_$(corner).sdc))
+
+.PHONY: handoff
+handoff: $(HANDOFF)/manifest.txt
+
+# kept when make builds them on the way
+.SECONDARY: $(foreach corner,$(CORNERS),$(BUILD)/views/bjp_$(corner).lib $(HANDOFF_WORK)/arcs_$(corner)/ports.tsv)
+
+# The manifest is made again on every run, so that it names the commit of the tree, and
+# rewritten only when that changes its content.
+$(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --out $@ \
+	    --input "final database=$(BUILD)/final/bjp.odb" \
+	    $(foreach run,$(POWER_RUNS),--input "activity of the $(run) run=$(CHECKS)/power/$(run).saif") \
+	    $(notdir $(HANDOFF_FILES))
+
+# layout, netlist and views as the back end wrote them
+$(HANDOFF)/bjp.gds: $(BUILD)/final/bjp.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/bjp.v: $(BUILD)/final/bjp.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/bjp.v $@
+
+# the slow corner's session writes the abstract beside its model
+$(HANDOFF)/bjp.lef: $(BUILD)/views/bjp_SS.lib
+	@mkdir -p $(@D)
+	cp $(BUILD)/views/bjp.lef $@
+
+$(HANDOFF)/bjp_%.lib: $(BUILD)/views/bjp_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/bjp_%.spef: $(BUILD)/views/bjp_%.lib
+	@mkdir -p $(@D)
+	cp $(BUILD)/views/bjp_$*.spef $@
+
+# scan chains of the hand-off netlist, checked against the stitching log
+$(HANDOFF)/scan_chains.txt: $(HANDOFF)/bjp.v scripts/handoff_scan_chains.py scripts/scan_chains.py
+	@mkdir -p $(HANDOFF_WORK)
+	python3 scripts/handoff_scan_chains.py $< $@.new --log $(SCAN_LOG) > $(HANDOFF_WORK)/scan_chains.log 2>&1 || { cat $(HANDOFF_WORK)/scan_chains.log; exit 1; }
+	mv $@.new $@
+
+# Liberty of one corner for the constraint sessions: the kit's, with sign-off's change to the
+# clock gates' sequential files (scripts/handoff_liberty.py)
+HANDOFF_LIBERTY = $(HANDOFF_WORK)/liberty
+timer_liberty = $(foreach file,$(call corner_liberty,$(1)),$(if $(findstring _SEQ_,$(notdir $(file))),$(HANDOFF_LIBERTY)/$(notdir $(file)),$(file)))
+
+$(HANDOFF_LIBERTY)/%.lib: $(LIB_DIR)/%.lib scripts/handoff_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_liberty.py $< $@
+
+# Constraints of each mode at each corner as the timer reads them on the hand-off's netlist
+# and parasitics, written out, then read alone in a second session that must time alike.
+define handoff_constraints
+$(HANDOFF)/bjp_$(1)_$(2).sdc: $(HANDOFF)/bjp.v $(HANDOFF)/bjp_$(2).spef $(SDC_ALL) scripts/handoff_sdc.tcl $(filter $(HANDOFF_LIBERTY)/%,$(call timer_liberty,$(2)))
+	@mkdir -p $(HANDOFF_WORK)
+	LIBERTY_FILES="$(call timer_liberty,$(2))" NETLIST=$(HANDOFF)/bjp.v SPEF=$(HANDOFF)/bjp_$(2).spef SDC_FILE=constraints/bjp_$(1).sdc \
+	    OUT=$(HANDOFF_WORK)/bjp_$(1)_$(2).sdc SUMMARY=$(HANDOFF_WORK)/bjp_$(1)_$(2).timing CHECK=0 \
+	    $$(call run_timer,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(2).log)
+	LIBERTY_FILES="$(call timer_liberty,$(2))" NETLIST=$(HANDOFF)/bjp.v SPEF=$(HANDOFF)/bjp_$(2).spef \
+	    OUT=$(HANDOFF_WORK)/bjp_$(1)_$(2).sdc SUMMARY=$(HANDOFF_WORK)/bjp_$(1)_$(2).timing CHECK=1 \
+	    $$(call run_timer,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(2).check.log)
+	@tail -1 $(HANDOFF_WORK)/sdc_$(1)_$(2).check.log
+	cp $(HANDOFF_WORK)/bjp_$(1)_$(2).sdc $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_constraints,$(mode),$(corner)))))
+
+# Power of the three runs of check-power, whose activity comes from the same netlist, with the
+# typical corner's parasitics and the hand-off's functional constraints
+$(HANDOFF)/power.txt: $(foreach run,$(POWER_RUNS),$(CHECKS)/power/$(run).saif) $(HANDOFF)/bjp.v $(HANDOFF)/bjp_TT.spef $(HANDOFF)/bjp_func_TT.sdc scripts/handoff_power.tcl
+	@cmp -s $(FINAL_NETLIST) $(HANDOFF)/bjp.v || { echo "the power runs simulated $(FINAL_NETLIST), which is not the hand-off's netlist"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	LIBERTY_FILES="$(call corner_liberty,TT)" NETLIST=$(HANDOFF)/bjp.v SPEF=$(HANDOFF)/bjp_TT.spef SDC_FILE=$(HANDOFF)/bjp_func_TT.sdc \
+	    ACTIVITY_DIR=$(CHECKS)/power WORK_DIR=$(HANDOFF_WORK) OUT=$@.new $(call run_timer,scripts/handoff_power.tcl,$(HANDOFF_WORK)/power.log)
+	mv $@.new $@
+	@tail -6 $@
+
+# The timing models against the flat timing of the routed database at each corner: both sides
+# of each corner, then one report
+$(HANDOFF_WORK)/arcs_%/ports.tsv: $(HANDOFF)/bjp_func_%.sdc $(HANDOFF)/bjp.v scripts/handoff_liberty_check.py
+	python3 scripts/handoff_liberty_check.py prepare --sdc $< --netlist $(HANDOFF)/bjp.v --out-dir $(@D)
+
+$(HANDOFF_WORK)/arcs_%/flat.tsv: $(HANDOFF_WORK)/arcs_%/ports.tsv $(HANDOFF)/bjp.v $(HANDOFF)/bjp_%.spef scripts/handoff_arcs.tcl
+	SIDE=flat LIBERTY_FILES="$(call corner_liberty,$*)" NETLIST=$(HANDOFF)/bjp.v SPEF=$(HANDOFF)/bjp_$*.spef \
+	    SDC_FILE=$(@D)/arcs_flat.sdc PORTS=$< OUT=$@.new $(call run_timer,scripts/handoff_arcs.tcl,$(@D)/flat.log)
+	mv $@.new $@
+
+$(HANDOFF_WORK)/arcs_%/model.tsv: $(HANDOFF_WORK)/arcs_%/ports.tsv $(HANDOFF)/bjp_%.lib scripts/handoff_arcs.tcl
+	SIDE=model LIBERTY_FILES="$(call corner_liberty,$*)" MODEL=$(HANDOFF)/bjp_$*.lib WRAPPER=$(@D)/wrapper.v \
+	    SDC_FILE=$(@D)/arcs_model.sdc PORTS=$< OUT=$@.new $(call run_timer,scripts/handoff_arcs.tcl,$(@D)/model.log)
+	mv $@.new $@
+
+$(HANDOFF_WORK)/arcs_%/model_derated.tsv: $(HANDOFF_WORK)/arcs_%/ports.tsv $(HANDOFF)/bjp_%.lib scripts/handoff_arcs.tcl
+	SIDE=model LIBERTY_FILES="$(call corner_liberty,$*)" MODEL=$(HANDOFF)/bjp_$*.lib WRAPPER=$(@D)/wrapper.v \
+	    SDC_FILE=$(@D)/arcs_model_derated.sdc PORTS=$< OUT=$@.new $(call run_timer,scripts/handoff_arcs.tcl,$(@D)/model_derated.log)
+	mv $@.new $@
+
+$(HANDOFF)/liberty_check.txt: $(foreach corner,$(CORNERS),$(addprefix $(HANDOFF_WORK)/arcs_$(corner)/,flat.tsv model.tsv model_derated.tsv)) scripts/handoff_liberty_check.py
+	python3 scripts/handoff_liberty_check.py compare --ports $(HANDOFF_WORK)/arcs_$(firstword $(CORNERS))/ports.tsv \
+	    $(foreach corner,$(CORNERS),--corner $(corner) --flat $(HANDOFF_WORK)/arcs_$(corner)/flat.tsv \
+	    --model $(HANDOFF_WORK)/arcs_$(corner)/model.tsv --model-derated $(HANDOFF_WORK)/arcs_$(corner)/model_derated.tsv) --out $@.new
+	mv $@.new $@
