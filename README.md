@@ -73,7 +73,10 @@ functions and that script; hold margin at the fast corner is thin (+2.5 ps), wit
 2,000 hold buffers on input-port paths; mutants at seeds 1 to 3 pass (27, 29 and 26 of 30
 caught), and the survivors left change only timing that the specification leaves free or
 outputs that are undefined, such as ``result_data`` while ``result_valid`` is low; the hand-off package
-(`make handoff`) is not built yet, so the hand-off is the views of `make backend`.
+(`make handoff`, after `make backend`) was built only on a copy of the earlier layout's build and
+has not been run from a clean checkout; there its Liberty models matched the routed timing
+within 1 ps for setup and hold, but their clock-to-output arcs are 5% optimistic, because the
+block's OCV derates are not in the models, so the tile must apply them.
 
 
 ## Building and testing
