@@ -22,6 +22,41 @@ module fakeregfile_64x64 (
   wire write_enable_unknown = (wen_in ^ wen_in) !== 1'b0;
   wire write_address_unknown = (waddr_in ^ waddr_in) !== 6'd0;
 
+  // clock edges only with the enable high
+  // The working queue gates these clocks to its read and write requests.
+  // The gate's latch follows the request while the clock is low, and the macro samples
+  // that same registered request on the edge, so in a correct design every edge finds
+  // its enable high. Gate-level runs start the latch from random state or all ones,
+  // open before the clock has been low, so the first edge of each clock is not judged.
+  // Shift mode opens every gate through its test pin, so the scan run passes +scan_shift.
+  reg clock_gate_check = 1'b1;
+  reg read_clock_seen = 1'b0;
+  reg write_clock_seen = 1'b0;
+
+  initial begin
+    if ($test$plusargs("scan_shift")) begin
+      clock_gate_check = 1'b0;
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (clock_gate_check && read_clock_seen && ren_in === 1'b0) begin
+      $error("rclk rose with ren_in low");
+    end
+    if ($time > 0) begin
+      read_clock_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (clock_gate_check && write_clock_seen && wen_in === 1'b0) begin
+      $error("wclk rose with wen_in low");
+    end
+    if ($time > 0) begin
+      write_clock_seen <= 1'b1;
+    end
+  end
+
   // registered read, held between reads
   always @(posedge rclk) begin
     if (read_enable_unknown || (ren_in && read_address_unknown)) begin
