@@ -33,6 +33,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # Pictures of the final layout: the floorplan with a small copy for the README, and the
 # power grid over the static drop that the sign-off run left in IR_DIR
@@ -174,21 +175,44 @@ signoff-function:
 signoff-early: $(BUILD)/global_place/bjp.odb
 	signoff run signoff/bjp.toml --early $(BUILD)/global_place/bjp.def -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/early
 
-# Sign-off from a clean checkout: the flow to GDS and the hand-off views, the whole
-# sign-off run in both modes at every corner, the project's own checks, then the
-# hand-off package. Each step runs even when an earlier one fails, and the target
-# fails if any of them did.
-.PHONY: signoff signoff-run
-signoff: backend
-	$(MAKE) power-sources
-	status=0; $(MAKE) signoff-run || status=1; $(MAKE) -k checks || status=1; $(MAKE) handoff || status=1; exit $$status
+# Sign-off from a clean checkout: the flow to GDS and the hand-off views, the metal-only
+# ECO of release 1.1 with its views, the whole sign-off run of each release in both modes
+# at every corner, the project's own checks beside them, then the hand-off package of each
+# release. Each step runs even when an earlier one fails, and the target fails if any of
+# them did.
+.PHONY: signoff signoff-run signoff-run-eco signoff-runs
+signoff: backend metal_eco metal_eco_views
+	$(MAKE) power-sources power-sources-eco
+	status=0; $(MAKE) -k -j2 signoff-runs checks-all || status=1; \
+	$(MAKE) handoff-all || status=1; exit $$status
 
 # The static drop analysis feeds the grid only at the strap ends on the die edges, where
-# the tile's mesh meets ours. The list follows the final grid and is committed with it.
-.PHONY: power-sources
+# the tile's mesh meets ours. The list follows the grid and is committed with it.
+.PHONY: power-sources power-sources-eco
 power-sources: $(BUILD)/final/bjp.odb
 	python3 scripts/power_sources.py $(BUILD)/final/bjp.def signoff/power_sources.toml
 
-# The whole run writes its figures to runs/signoff.csv, which is committed with its record.
+power-sources-eco: $(ECO_DIR)/bjp.odb
+	python3 scripts/power_sources.py $(ECO_DIR)/bjp.def signoff/power_sources_eco.toml
+
+# one whole sign-off run at a time
+signoff-runs:
+	status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-run-eco || status=1; exit $$status
+
+# The own checks run two at a time beside the sign-off runs.
+.PHONY: checks-all handoff-all handoff-eco
+checks-all:
+	$(MAKE) -k -j2 checks
+
+handoff-all:
+	status=0; $(MAKE) -j2 handoff || status=1; $(MAKE) -j2 handoff-eco || status=1; exit $$status
+
+handoff-eco: $(ECO_DIR)/bjp.gds metal_eco_views
+	$(MAKE) handoff HANDOFF_LAYOUT=$(ECO_DIR) HANDOFF_VIEWS=$(ECO_DIR)/views HANDOFF=$(BUILD)/handoff_1.1 \
+	    HANDOFF_WORK=$(BUILD)/handoff_1.1_work HANDOFF_MODELS=pair
+
 signoff-run:
 	signoff run signoff/bjp.toml --record -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/bjp
+
+signoff-run-eco:
+	signoff run signoff/bjp_eco.toml --record -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/bjp-eco

@@ -12,10 +12,17 @@ routed DEF, and the abstract LEF carries the same pin shapes.
 Hand-off views
 ==============
 
-``make handoff`` builds the hand-off package in ``build/handoff/`` from the final
-database, its views and the power runs of the testbench. ``make signoff`` ends by
-building it, after the flow, the sign-off run and our own checks. The corners are
-SS, TT and FF.
+The current release is 1.1. It is the layout of release 1.0 after a metal-only ECO
+that ends the M9 supply straps on the die edges and leaves only those straps in the
+supply pins, with timing models that carry the block's derates. Cells, places and
+every wire and via from M1 to M8 are those of 1.0 (see Moving from 1.0 to 1.1).
+
+``make handoff-eco`` builds the package of release 1.1 in ``build/handoff_1.1/``
+from the ECO's database (``build/metal_eco/``), its views and the power runs of the
+testbench, and ``make handoff`` builds the package of release 1.0 in
+``build/handoff/`` from the final database of the flow. ``make signoff`` ends by
+building both, after the flow, the ECO, both sign-off runs and our own checks. The
+corners are SS, TT and FF. The table lists the files of 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -28,17 +35,19 @@ SS, TT and FF.
        included (the SRAM macros are black boxes, because the kit has no layout of
        them)
    * - ``bjp.lef``
-     - abstract, CLASS BLOCK, with pins and blockages, written from the final database
+     - abstract, CLASS BLOCK, with pins and blockages, written from the ECO's database,
+       with each layer's blockage cut back to the die and to that layer's own shapes
    * - ``bjp.v``
      - final netlist with the scan chains stitched (functional cells, without fill
        and taps)
    * - ``scan_chains.txt``
      - the eight chains with their ports, lengths, lockup latch and register order,
        checked against the stitching log
-   * - ``bjp_SS.lib``, ``bjp_TT.lib``, ``bjp_FF.lib``
-     - timing models of the functional mode, each written in a session with only its
-       corner's libraries and without the port driving cell, so that the tile's own
-       drivers count once
+   * - ``bjp_SS_late.lib``, ``bjp_SS_early.lib``, and the same for TT and FF
+     - timing models of the functional mode, a late and an early model for each
+       corner (see Timing models), each pair made from a model written in a session
+       with only its corner's libraries and without the port driving cell, so that the
+       tile's own drivers count once
    * - ``bjp_SS.spef``, ``bjp_TT.spef``, ``bjp_FF.spef``
      - parasitics of the routed database (the kit has one set of RC rules, so the
        three differ only in their names)
@@ -51,9 +60,8 @@ SS, TT and FF.
      - power at idle, quarter rate and full load, by component and group, with the
        pass-through apart and the two ratios
    * - ``liberty_check.txt``
-     - the Liberty models against the routed database's timing, port group by port
-       group and corner, with the models both as written and with the block's
-       derates applied to them
+     - the timing models, read as the tile reads them, against the routed database's
+       timing, port group by port group and corner, with a pass line for 1 ps
    * - ``manifest.txt``
      - what each file is, its SHA-256 checksum, the commit of the tree that built it
        and the inputs it was built from
@@ -67,7 +75,19 @@ Outline and pins
 The block is 200.934 um wide (west to east) and 125.55 um tall, which is 465 rows of
 0.27 um by 3,721 sites of 0.054 um, and the die equals the core. The outline was
 fixed at RTL freeze. Signals route on M1 to M7 only, and the supply pins are the M9
-straps (see Supply). The LEF blocks M1 to M9 over the whole block.
+straps (see Supply). The LEF blocks M1 to M9 over the whole die.
+
+Because the die equals the core, the supply rails of the first and last rows lie on
+the south and north edges, centred on them, as do the via stacks that join the M9
+straps to those rails (30 on the north edge and 15 on the south edge, where no macro
+stands under the strap end). These shapes reach past the
+edge by 9 nm on M1 and M2 and by up to 40 nm from M3 to M9 (the M9 landing of the
+top via), and the kit cells of those rows reach up to 33 nm past it on the base
+layers. The LEF's blockages follow them, layer by layer, and no signal shape and no
+pin lies outside the die. A block that abuts our north or south edge must therefore
+carry the same rail net on the shared edge (VSS on the south edge, VDD on the north
+edge) and keep its own M3 to M9 wiring clear of a 40 nm strip beyond our edge, as it
+would between two of its own rows.
 
 The signal pins sit on M5 on the north and south edges (24 nm wide, 84 nm deep) and
 on M4 and M6 on the west and east edges. The table gives pin centres, x along the
@@ -213,7 +233,8 @@ the via stacks), so the tile's M8 meets nothing at the west and east edges. The
 tile's M9 straps must meet ours at the north and south edges on the same pitch,
 width and offsets.
 
-The feed points of the drop analysis are the strap ends, one at each end of each
+The supply pins of the DEF and LEF are exactly these 66 straps, each from y 0 to
+125.55 um. The feed points of the drop analysis are the strap ends, one at each end of each
 strap on its centre line, 0.5 um inside the edge (66 a net). They are generated from the final DEF
 by ``scripts/power_sources.py`` into ``signoff/power_sources.toml``. No bump or pad
 is assumed over the block, so the specification's 3% static drop per rail is the
@@ -331,6 +352,29 @@ the input pins against our clock pins, with our insertion delay included.
 
 ``csr_tag[31:30]`` are reserved and have no load inside the block, so they are
 unconstrained endpoints.
+
+Timing models
+-------------
+
+Each corner has a pair of timing models, ``bjp_<corner>_late.lib`` and
+``bjp_<corner>_early.lib``, which already carry the block's on-chip variation derates
+(5% on cells and wires, 10% on the SRAM macros, none of which lies on a port arc). In
+OpenSTA the tile reads both for the same corner, the late model with
+``read_liberty -max`` and the early model with ``read_liberty -min`` (for example
+``bjp_SS_late.lib`` and ``bjp_SS_early.lib`` at the slow corner). Any other timer
+takes the late model as the corner's library for maximum (setup) analysis and the
+early model for minimum (hold) analysis. The block instance must not be derated
+again. Where the tile sets a global derate, it also sets a cell delay derate of 1.0,
+early and late, on the block instance, which overrides the global value::
+
+    set_timing_derate -early 1.0 -cell_delay [get_cells u_bjp]
+    set_timing_derate -late 1.0 -cell_delay [get_cells u_bjp]
+
+Read this way, the pair agrees with the routed block's own timing within 1 ps on
+every arc at SS, TT and FF (``liberty_check.txt``). Only the clock-to-output arcs
+differ between the two models, by the early and late derates, and the setup and hold
+arcs are the same in both, because they were taken from the derated paths inside the
+block.
 
 
 Test

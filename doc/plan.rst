@@ -917,47 +917,58 @@ query: the north row lies above them, the macro field spans them, and the west a
 east columns lie beside them. The first synthesis gave about 6,000 um2 of standard
 cells (12,554 um2 with the macros) at four lanes, against the plan's 8,500 um2, so
 the outline came out at 200.93 x 125.55 um instead of 211 x 132 um. The densities
-below are those of the trial placement on commit ``cfc3923`` (record
-``runs/trial_placement.rst``), measured as placed cell area over the rows in each
-region. No region may start above 60%, because the clock tree, hold buffers and
-repair add 7 to 16 points.
+below are the area of standard cells in each region (taps, clock-tree and hold
+buffers included, fill and decaps not) over the area of its rows, after detailed
+placement and in the final layout. No region may start above 60%, because the clock
+tree, hold buffers and repair add 7 to 16 points.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 36 14 14
+   :widths: 13 18 33 9 9 9 9
 
    * - region
      - place (um)
      - contents
+     - rows (um2)
      - placed cells (um2)
-     - density
+     - placed
+     - final
    * - north row
      - x 0-200.9, y 84-125.5
-     - lanes, apply, stream port registers, queue macros 0 and 1 (468 um2, at the west end)
-     - 4,349
-     - 53.6%
+     - lanes, apply, stream port registers, queue macros 0 and 1 (468 um2, flush with the north edge at the west end)
+     - 7,421
+     - 3,962
+     - 53.4%
+     - 55.4%
    * - macro field
      - x 50.0-150.9, y 0-84
      - inverse store, two 15 um pin channels
-     - 1,040
-     - 56.5%
+     - 1,837
+     - 1,066
+     - 58.0%
+     - 61.9%
    * - west column
      - x 0-50.0, y 0-84
-     - extractor, queue macros 2 and 3 (468 um2, at the south edge), pass stage 1, register port, crossing, sequencer
-     - 987
-     - 39.7%
+     - extractor, queue macros 2 and 3 (468 um2, flush with the south edge), pass stage 1, register port, crossing, sequencer
+     - 3,278
+     - 1,421
+     - 43.3%
+     - 46.4%
    * - east column
      - x 150.9-200.9, y 0-84
      - inverter, reciprocal, transpose buffer, store control, pass stage 2
-     - 1,363
-     - 33.8%
+     - 4,033
+     - 1,284
+     - 31.8%
+     - 31.3%
 
-The macro field's density is that of its two pin channels, where the store's
-address and data registers sit beside the macros; the 4 um gap between the pairs
-is all halo and holds no rows. The densities in the table are those of the
-trial placement with both queue pairs at the south edge and were not measured
-again after the north pair moved into the north row's west end; the placed
-utilisation of the whole core is in the run record.
+The figures are those of the layout of release 1.0 (the clean sign-off run of
+commit ``3ed1633``, netlist sha256 ``ad5cc153``), measured by
+``scripts/region_density.py`` (``make report-region-density``). The macro field's
+density is that of its two pin channels, where the store's address and data
+registers sit beside the macros. The 4 um gap between the pairs is all halo and
+holds no rows. The field ends above 60% once the clock tree, hold buffers and
+repair are in, and it still routed without a violation.
 
 Power grid and clock
 --------------------

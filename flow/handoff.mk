@@ -1,53 +1,62 @@
-# Hand-off package in $(BUILD)/handoff, from the final database, its views and the power runs:
+# Hand-off package in $(HANDOFF), from a final database, its views and the power runs:
 # layout, abstract, netlist and scan chains, timing models and parasitics of each corner,
 # the constraints of both modes standing alone, power, a check of the timing models and a
-# manifest. Work files of the steps go to $(BUILD)/handoff_work.
+# manifest. Work files of the steps go to $(HANDOFF_WORK). Release 1.0's package comes
+# from the flow's final database, release 1.1's from the metal-only ECO (make handoff-eco).
 
 include tools/handoff.mk
 
-HANDOFF = $(BUILD)/handoff
-HANDOFF_WORK = $(BUILD)/handoff_work
+# the layout and views that the package is made from, and where it goes
+HANDOFF_LAYOUT ?= $(BUILD)/final
+HANDOFF_VIEWS ?= $(BUILD)/views
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_MODES = func shift
 
+# Release 1.0 has one timing model a corner, release 1.1 (HANDOFF_MODELS=pair) a late and
+# an early model a corner with the block's derates in their delay arcs.
+HANDOFF_MODELS ?= single
+model_files = $(if $(filter pair,$(HANDOFF_MODELS)),$(HANDOFF)/bjp_$(1)_late.lib $(HANDOFF)/bjp_$(1)_early.lib,$(HANDOFF)/bjp_$(1).lib)
+
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,bjp.gds bjp.lef bjp.v scan_chains.txt power.txt liberty_check.txt) \
-	$(foreach corner,$(CORNERS),$(HANDOFF)/bjp_$(corner).lib $(HANDOFF)/bjp_$(corner).spef) \
+	$(foreach corner,$(CORNERS),$(call model_files,$(corner)) $(HANDOFF)/bjp_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/bjp_$(mode)_$(corner).sdc))
 
 .PHONY: handoff
 handoff: $(HANDOFF)/manifest.txt
 
 # kept when make builds them on the way
-.SECONDARY: $(foreach corner,$(CORNERS),$(BUILD)/views/bjp_$(corner).lib $(HANDOFF_WORK)/arcs_$(corner)/ports.tsv)
+.SECONDARY: $(foreach corner,$(CORNERS),$(HANDOFF_VIEWS)/bjp_$(corner).lib $(HANDOFF_WORK)/arcs_$(corner)/ports.tsv)
 
 # The manifest is made again on every run, so that it names the commit of the tree, and
 # rewritten only when that changes its content.
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --out $@ \
-	    --input "final database=$(BUILD)/final/bjp.odb" \
+	    --input "final database=$(HANDOFF_LAYOUT)/bjp.odb" \
 	    $(foreach run,$(POWER_RUNS),--input "activity of the $(run) run=$(CHECKS)/power/$(run).saif") \
 	    $(notdir $(HANDOFF_FILES))
 
 # layout, netlist and views as the back end wrote them
-$(HANDOFF)/bjp.gds: $(BUILD)/final/bjp.gds
+$(HANDOFF)/bjp.gds: $(HANDOFF_LAYOUT)/bjp.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/bjp.v: $(BUILD)/final/bjp.odb
+$(HANDOFF)/bjp.v: $(HANDOFF_LAYOUT)/bjp.odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/final/bjp.v $@
+	cp $(HANDOFF_LAYOUT)/bjp.v $@
 
 # the slow corner's session writes the abstract beside its model
-$(HANDOFF)/bjp.lef: $(BUILD)/views/bjp_SS.lib
+$(HANDOFF)/bjp.lef: $(HANDOFF_VIEWS)/bjp_SS.lib
 	@mkdir -p $(@D)
-	cp $(BUILD)/views/bjp.lef $@
+	cp $(HANDOFF_VIEWS)/bjp.lef $@
 
-$(HANDOFF)/bjp_%.lib: $(BUILD)/views/bjp_%.lib
+$(HANDOFF)/bjp_%.lib: $(HANDOFF_VIEWS)/bjp_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/bjp_%.spef: $(BUILD)/views/bjp_%.lib
+$(HANDOFF)/bjp_%.spef: $(HANDOFF_VIEWS)/bjp_%.lib
 	@mkdir -p $(@D)
-	cp $(BUILD)/views/bjp_$*.spef $@
+	cp $(HANDOFF_VIEWS)/bjp_$*.spef $@
 
 # scan chains of the hand-off netlist, checked against the stitching log
 $(HANDOFF)/scan_chains.txt: $(HANDOFF)/bjp.v scripts/handoff_scan_chains.py scripts/scan_chains.py
@@ -110,8 +119,34 @@ $(HANDOFF_WORK)/arcs_%/model_derated.tsv: $(HANDOFF_WORK)/arcs_%/ports.tsv $(HAN
 	    SDC_FILE=$(@D)/arcs_model_derated.sdc PORTS=$< OUT=$@.new $(call run_timer,scripts/handoff_arcs.tcl,$(@D)/model_derated.log)
 	mv $@.new $@
 
+ifeq ($(HANDOFF_MODELS),pair)
+
+# Late and early timing models of each corner, for read_liberty -max and -min: the back
+# end's model with the block's derates on its delay arcs
+$(HANDOFF)/bjp_%_late.lib $(HANDOFF)/bjp_%_early.lib: $(HANDOFF_VIEWS)/bjp_%.lib constraints/bjp_common.sdc scripts/handoff_models.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_models.py $< --sdc constraints/bjp_common.sdc \
+	    --late $(HANDOFF)/bjp_$*_late.lib --early $(HANDOFF)/bjp_$*_early.lib
+
+# The pair of each corner as the tile reads it, -max and -min with no derate, against the
+# flat timing; the check fails on any arc more than 1 ps apart.
+$(HANDOFF_WORK)/arcs_%/model_pair.tsv: $(HANDOFF_WORK)/arcs_%/ports.tsv $(call model_files,%) scripts/handoff_arcs.tcl
+	SIDE=model LIBERTY_FILES="$(call corner_liberty,$*)" MODEL_LATE=$(HANDOFF)/bjp_$*_late.lib MODEL_EARLY=$(HANDOFF)/bjp_$*_early.lib \
+	    WRAPPER=$(@D)/wrapper.v SDC_FILE=$(@D)/arcs_model.sdc PORTS=$< OUT=$@.new $(call run_timer,scripts/handoff_arcs.tcl,$(@D)/model_pair.log)
+	mv $@.new $@
+
+$(HANDOFF)/liberty_check.txt: $(foreach corner,$(CORNERS),$(addprefix $(HANDOFF_WORK)/arcs_$(corner)/,flat.tsv model_pair.tsv)) scripts/handoff_liberty_check.py
+	python3 scripts/handoff_liberty_check.py compare --pair --limit 1 --ports $(HANDOFF_WORK)/arcs_$(firstword $(CORNERS))/ports.tsv \
+	    $(foreach corner,$(CORNERS),--corner $(corner) --flat $(HANDOFF_WORK)/arcs_$(corner)/flat.tsv \
+	    --model $(HANDOFF_WORK)/arcs_$(corner)/model_pair.tsv) --out $@.new
+	mv $@.new $@
+
+else
+
 $(HANDOFF)/liberty_check.txt: $(foreach corner,$(CORNERS),$(addprefix $(HANDOFF_WORK)/arcs_$(corner)/,flat.tsv model.tsv model_derated.tsv)) scripts/handoff_liberty_check.py
 	python3 scripts/handoff_liberty_check.py compare --ports $(HANDOFF_WORK)/arcs_$(firstword $(CORNERS))/ports.tsv \
 	    $(foreach corner,$(CORNERS),--corner $(corner) --flat $(HANDOFF_WORK)/arcs_$(corner)/flat.tsv \
 	    --model $(HANDOFF_WORK)/arcs_$(corner)/model.tsv --model-derated $(HANDOFF_WORK)/arcs_$(corner)/model_derated.tsv) --out $@.new
 	mv $@.new $@
+
+endif

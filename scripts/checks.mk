@@ -25,16 +25,17 @@ judge = status=$$?; grep -v '^ *$$' $(1) | tail -12; test $$status -eq 0 && grep
 
 .PHONY: checks check-scan check-reset-x check-power check-slvt report-utilisation
 
-checks: check-scan check-reset-x check-power check-slvt report-utilisation
+checks: check-scan check-reset-x check-power check-slvt report-utilisation check-views
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $(PLATFORM_DIR) $(@D)
 
-# scan shift through every chain
+# Scan shift through every chain. Shift opens every clock gate, so the queue macro
+# model is told not to judge its clock edges against its enables.
 check-scan: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/scan
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(CHECKS)/scan/scan_chains.svh --log $(SCAN_LOG)
-	@$(call gate_simulation,$(call gate_files,tests/scan/scan_shift_tb.sv $(SCAN_NETLIST)) $(call include_dir,$(CHECKS)/scan),scan_shift_tb) > $(CHECKS)/scan/shift.log 2>&1; \
+	@$(call gate_simulation,$(call gate_files,tests/scan/scan_shift_tb.sv $(SCAN_NETLIST)) $(call include_dir,$(CHECKS)/scan) +scan_shift,scan_shift_tb) > $(CHECKS)/scan/shift.log 2>&1; \
 	$(call judge,$(CHECKS)/scan/shift.log,SCAN SHIFT PASS)
 
 # control outputs known after both resets, on the synthesized and the final netlist
@@ -79,3 +80,36 @@ check-slvt:
 
 report-utilisation:
 	python3 scripts/utilisation.py $(PLACED_DEF) $(FINAL_DEF)
+
+# Release 1.1's views against the die and the supply contract, by default those of the
+# metal-only ECO (VIEW_DIR=$(BUILD)/final VIEW_LEF=$(BUILD)/views/bjp.lef judges 1.0's).
+# The rails of the first and last rows are centred on the die edge, and so are the via
+# stacks on them and the kit cells' shapes over those rows, so the outline check allows
+# them and counts them. check-outline-strict allows nothing.
+VIEW_DIR ?= $(BUILD)/metal_eco
+VIEW_LEF ?= $(VIEW_DIR)/views/bjp.lef
+outline_check = $(PYTHON_EXE) scripts/check_views.py outline --def $(VIEW_DIR)/bjp.def --lef $(VIEW_LEF) \
+	--gds $(VIEW_DIR)/bjp.gds --tech $(KLAYOUT_TECH) $(addprefix --kit-lef ,$(LEF_FILES))
+
+.PHONY: check-views check-outline check-outline-strict check-supply-pins report-region-density
+
+check-views: check-outline check-supply-pins
+
+check-outline:
+	@mkdir -p $(CHECKS)/views
+	@$(outline_check) --allow-row-edge > $(CHECKS)/views/outline.log 2>&1; \
+	$(call judge,$(CHECKS)/views/outline.log,^PASS outline)
+
+check-outline-strict:
+	@mkdir -p $(CHECKS)/views
+	@$(outline_check) > $(CHECKS)/views/outline_strict.log 2>&1; \
+	$(call judge,$(CHECKS)/views/outline_strict.log,^PASS outline)
+
+check-supply-pins:
+	@mkdir -p $(CHECKS)/views
+	@python3 scripts/check_views.py supply-pins --def $(VIEW_DIR)/bjp.def --lef $(VIEW_LEF) > $(CHECKS)/views/supply_pins.log 2>&1; \
+	$(call judge,$(CHECKS)/views/supply_pins.log,^PASS supply pins)
+
+# densities of the floorplan's regions after placement and in the final layout
+report-region-density:
+	python3 scripts/region_density.py $(PLACED_DEF) $(FINAL_DEF)

@@ -4,11 +4,12 @@
 # and the data arrival.
 #
 # SIDE=flat times the final netlist with the corner's SPEF, as the model was made from it;
-# SIDE=model times the corner's Liberty model of the block inside a wrapper with the same ports.
-# Both read the constraints that handoff_liberty_check.py prepare wrote for their side.
+# SIDE=model times the corner's Liberty model of the block inside a wrapper with the same ports,
+# either one model (MODEL) or a late and early pair (MODEL_LATE, MODEL_EARLY) read with -max
+# and -min. Both read the constraints that handoff_liberty_check.py prepare wrote for their side.
 #
-# env: SIDE LIBERTY_FILES NETLIST (flat) SPEF (flat) MODEL (model: Liberty) WRAPPER (model: Verilog)
-#      SDC_FILE PORTS (port, direction, clock, group per line) OUT
+# env: SIDE LIBERTY_FILES NETLIST (flat) SPEF (flat) MODEL or MODEL_LATE and MODEL_EARLY (model:
+#      Liberty) WRAPPER (model: Verilog) SDC_FILE PORTS (port, direction, clock, group per line) OUT
 
 suppress_msg 1212
 foreach file $::env(LIBERTY_FILES) {
@@ -17,6 +18,11 @@ foreach file $::env(LIBERTY_FILES) {
 if {$::env(SIDE) eq "flat"} {
     read_verilog $::env(NETLIST)
     link_design bjp
+} elseif {[info exists ::env(MODEL_LATE)]} {
+    read_liberty -max $::env(MODEL_LATE)
+    read_liberty -min $::env(MODEL_EARLY)
+    read_verilog $::env(WRAPPER)
+    link_design bjp_wrapper
 } else {
     read_liberty $::env(MODEL)
     read_verilog $::env(WRAPPER)

@@ -14,7 +14,9 @@ prepare: from the hand-off's functional constraints of a corner, the constraints
 
 compare: the port timing of both sides (scripts/handoff_arcs.tcl) of every corner, as a
   short text report: which arcs were compared in each port group and the largest difference
-  per group and per corner, model minus flat.
+  per group and per corner, model minus flat. With --pair the model side is a late and early
+  pair read with -max and -min, and with --limit the check fails on a larger difference of
+  the model as written, or on an arc that one side has alone.
 """
 import argparse
 import csv
@@ -176,25 +178,42 @@ def arc_value(row_flat, row_model, direction):
 
 def compare(arguments):
     corners = arguments.corner
-    if not (len(corners) == len(arguments.flat) == len(arguments.model) == len(arguments.model_derated)):
-        sys.exit("give --corner, --flat, --model and --model-derated once for each corner")
+    derated_paths = arguments.model_derated or [None] * len(corners)
+    if not (len(corners) == len(arguments.flat) == len(arguments.model) == len(derated_paths)):
+        sys.exit("give --corner, --flat, --model and any --model-derated once for each corner")
     waived = {}
     with open(arguments.ports) as source:
         for line in source:
             fields = line.rstrip("\n").split("\t")
             waived[fields[0]] = len(fields) > 4 and fields[4] == "hold_waived"
-    lines = [
-        "# Liberty models of the hand-off against the routed database, port by port",
-        "#",
-        "# At each corner the final netlist with bjp_CORNER.spef and that corner's cell libraries",
-        "# (flat) and bjp_CORNER.lib as one cell in a wrapper (model) are timed alike: the clocks",
-        "# of the functional constraints, propagated, scan_en at 0, 4 fF on every port, every port",
-        "# delay at 0 against the port's clock, no driving cell (as when the models were written)",
-        "# and no uncertainty. The flat side has the block's derates (5% early and late, 10% on the",
-        "# macros). The model is timed twice: as written, with no derate, and with the block's 5%",
-        "# derates also on the model cell's delays, as a top level with the same derates times it",
-        "# (a derate on cell delays reaches delay arcs, not setup and hold checks).",
-        "#",
+    if arguments.pair:
+        lines = [
+            "# Liberty models of the hand-off against the routed database, port by port",
+            "#",
+            "# At each corner the final netlist with bjp_CORNER.spef and that corner's cell libraries",
+            "# (flat) and the pair bjp_CORNER_late.lib and bjp_CORNER_early.lib, read with -max and",
+            "# -min as one cell in a wrapper (model), are timed alike: the clocks of the functional",
+            "# constraints, propagated, scan_en at 0, 4 fF on every port, every port delay at 0",
+            "# against the port's clock, no driving cell (as when the models were written) and no",
+            "# uncertainty. The flat side has the block's derates (5% early and late, 10% on the",
+            "# macros). The model side has none: the pair carries them, and is timed as written.",
+            "#",
+        ]
+    else:
+        lines = [
+            "# Liberty models of the hand-off against the routed database, port by port",
+            "#",
+            "# At each corner the final netlist with bjp_CORNER.spef and that corner's cell libraries",
+            "# (flat) and bjp_CORNER.lib as one cell in a wrapper (model) are timed alike: the clocks",
+            "# of the functional constraints, propagated, scan_en at 0, 4 fF on every port, every port",
+            "# delay at 0 against the port's clock, no driving cell (as when the models were written)",
+            "# and no uncertainty. The flat side has the block's derates (5% early and late, 10% on the",
+            "# macros). The model is timed twice: as written, with no derate, and with the block's 5%",
+            "# derates also on the model cell's delays, as a top level with the same derates times it",
+            "# (a derate on cell delays reaches delay arcs, not setup and hold checks).",
+            "#",
+        ]
+    lines += [
         "# Arcs compared, at each port's worst path: setup and hold of every input (the model's",
         "# check value at the port, and the flat check that gives the flat slack) and the latest",
         "# and earliest clock-to-output of every output (arrival at the port from the clock's",
@@ -207,17 +226,23 @@ def compare(arguments):
     ]
     summary = []
     one_sided = []
+    beyond = []
     for corner, flat_path, model_path, derated_path in zip(corners, arguments.flat, arguments.model,
-                                                           arguments.model_derated):
+                                                           derated_paths):
         flat = read_side(flat_path)
-        sides = {"as written": read_side(model_path), "derated": read_side(derated_path)}
+        sides = {"as written": read_side(model_path)}
+        if derated_path:
+            sides["derated"] = read_side(derated_path)
         for side in sides.values():
             if set(side) != set(flat):
                 sys.exit(f"{corner}: the model and the flat timing list different ports")
         lines.append(f"== {corner}")
+        titles = {"as written": "model as written", "derated": "model derated like the block"}
+        heading = " ".join(f"{titles[name]:<44}" for name in sides)
         lines.append(f"{'group':<10} {'arc':<22} {'ports':>5} {'compared':>8}   "
-                     f"{'model as written':<44} {'model derated like the block':<44}")
+                     + (heading.rstrip() if len(sides) == 1 else heading))
         worst = {name: None for name in sides}
+        worst_arc = {}
         for group in GROUPS:
             for direction, path_side, arc in KINDS:
                 keys = sorted(key for key in flat if key[1] == path_side and flat[key]["group"] == group
@@ -255,9 +280,14 @@ def compare(arguments):
                         cells.append(f"{difference:+8.3f} {port} ({value_model:.3f} / {value_flat:.3f})")
                         if worst[name] is None or abs(difference) > abs(worst[name][0]):
                             worst[name] = (difference, arc, port, value_model, value_flat)
+                        if name == "as written" and (arc not in worst_arc
+                                                     or abs(difference) > abs(worst_arc[arc][0])):
+                            worst_arc[arc] = (difference, arc, port, value_model, value_flat)
                     else:
                         cells.append("-")
-                lines.append(f"{group:<10} {arc:<22} {len(keys):>5} {compared:>8}   {cells[0]:<44} {cells[1]:<44}")
+                row = " ".join(f"{cell:<44}" for cell in cells)
+                lines.append(f"{group:<10} {arc:<22} {len(keys):>5} {compared:>8}   "
+                             + (row.rstrip() if len(cells) == 1 else row))
                 if neither:
                     notes.append(f"no arc on either side: {', '.join(neither[:8])}"
                                  + (f" and {len(neither) - 8} more" if len(neither) > 8 else ""))
@@ -271,14 +301,33 @@ def compare(arguments):
                 difference, arc, port, value_model, value_flat = worst[name]
                 summary.append(f"{corner}, model {name}: largest difference {difference:+.3f} ps, {arc} of {port} "
                                f"(model {value_model:.3f}, flat {value_flat:.3f})")
+                if name == "as written" and arguments.limit is not None and abs(difference) > arguments.limit:
+                    beyond.append(summary[-1])
+        if arguments.pair:
+            for _, _, arc in KINDS:
+                if arc in worst_arc:
+                    difference, _, port, value_model, value_flat = worst_arc[arc]
+                    summary.append(f"{corner}, {arc}: {difference:+.3f} ps at {port} "
+                                   f"(model {value_model:.3f}, flat {value_flat:.3f})")
     lines.append("== largest difference per corner (model minus flat, ps)")
     lines.extend(summary)
     lines.append("")
     lines.append("Arcs on one side only, beyond the waived holds: " + ("; ".join(one_sided) if one_sided else "none"))
+    if arguments.limit is not None:
+        if beyond or one_sided:
+            verdict = (f"FAIL: differences beyond {arguments.limit:g} ps at {len(beyond)} of {len(corners)} corners, "
+                       f"{len(one_sided)} arcs on one side only")
+        else:
+            verdict = f"PASS: every arc of the model as written within {arguments.limit:g} ps of the flat timing"
+        lines.append(verdict)
     with open(arguments.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(summary))
     print(f"wrote {arguments.out}")
+    if arguments.limit is not None:
+        print(verdict)
+        if beyond or one_sided:
+            sys.exit(1)
 
 
 def main():
@@ -292,7 +341,10 @@ def main():
     second.add_argument("--corner", action="append", required=True)
     second.add_argument("--flat", action="append", required=True)
     second.add_argument("--model", action="append", required=True)
-    second.add_argument("--model-derated", action="append", required=True)
+    second.add_argument("--model-derated", action="append",
+                        help="the model timed with the block's derates, beside the model as written")
+    second.add_argument("--pair", action="store_true", help="the models are late and early pairs")
+    second.add_argument("--limit", type=float, help="largest difference allowed, ps")
     second.add_argument("--ports", required=True, help="ports.tsv of prepare")
     second.add_argument("--out", required=True)
     arguments = parser.parse_args()

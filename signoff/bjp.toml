@@ -1,77 +1,6 @@
-include = ["signoff/bjp.limits.toml", "signoff/power_sources.toml"]
-design = "design.json"
+# Release 1.0: the layout of the flow's finishing stage
+include = ["signoff/bjp.limits.toml", "signoff/power_sources.toml", "signoff/bjp_common.toml"]
 
 # the layout that the checks read; -D layout=FOLDER judges a copy
 [vars]
 layout = "build/final"
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bjp_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bjp_shift.sdc"]
-
-# full load: apply back to back while the next system is set up
-[power]
-workload = "test=workload,seed=1"
-from_ns = "load_from_ns"
-to_ns = "load_to_ns"
-
-# Feed points, the ends of our straps at the die edges, are generated from the final
-# DEF into signoff/power_sources.toml (make power-sources).
-
-# implementation results read by the checks
-[files]
-synth = "build/synth/bjp.v"
-def = "$layout/bjp.def"
-gds = "$layout/bjp.gds"
-
-# scan is stitched by the flow after global placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, the eight chains and the lockup latch are added by the flow after synthesis"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup"]
-reason = "lockup latch where the register-clock flops join the end of chain 7"
-
-[[allow]]
-what = "unread_input"
-names = ["csr_tag[30]", "csr_tag[31]"]
-reason = "reserved bits of the CSR tag, ignored by the specification's beat format"
-
-# crossings
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, each entering its domain through its own synchroniser"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_port.request_level", "u_reg_port.acknowledge_level"]
-reason = "request and acknowledge levels of the four-phase register port"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_wdata", "u_reg_port.read_hold"]
-reason = "request fields held while reg_req is high and sampled after the synchronised request edge; read data held while the acknowledge level is high"
-
-# design review case R3: the core half of the register port reset by the core reset
-[[fault]]
-name = "reg_port_core_half_on_core_reset"
-patch = "tests/faults/reg_port_core_reset.patch"
-fails = "bench:run/test=handshake,seed=12,verilator+rand+reset+2,verilator+seed+12"

@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+"""Late and early Liberty models of one corner from the model that the back end wrote."""
+import argparse
+import os
+import re
+import sys
+
+DELAY_TYPES = {
+    "combinational", "combinational_rise", "combinational_fall",
+    "rising_edge", "falling_edge", "preset", "clear",
+    "three_state_enable", "three_state_disable",
+    "three_state_enable_rise", "three_state_enable_fall",
+    "three_state_disable_rise", "three_state_disable_fall",
+    "max_clock_tree_path", "min_clock_tree_path",
+}
+CHECK_PREFIXES = ("setup_", "hold_", "recovery_", "removal_", "skew_", "non_seq_", "nochange_")
+CHECK_TYPES = {"min_pulse_width", "minimum_period"}
+
+# delay tables that a single factor would leave wrong
+UNHANDLED = re.compile(r"\b(ocv_\w+|rise_propagation|fall_propagation|intrinsic_rise|intrinsic_fall"
+                       r"|ccsn_\w+|output_current_\w+)\s*[(:]")
+
+
+def derates(sdc):
+    """{'early': factor, 'late': factor} of the block's cell and net delays."""
+    found = {}
+    left_out = []
+    for number, line in enumerate(open(sdc), 1):
+        words = line.split()
+        if not words or words[0] != "set_timing_derate":
+            continue
+        if "get_lib_cells" in line:
+            left_out.append(line.strip())
+            continue
+        side = "early" if "-early" in words else "late" if "-late" in words else None
+        kind = "cell_delay" if "-cell_delay" in words else "net_delay" if "-net_delay" in words else None
+        if side is None or kind is None or len(words) != 4:
+            sys.exit(f"{sdc}:{number}: a derate this script does not handle: {line.strip()}")
+        found[(side, kind)] = float(words[words.index(f"-{side}") + 1])
+    factors = {}
+    for side in ("early", "late"):
+        cell = found.get((side, "cell_delay"))
+        net = found.get((side, "net_delay"))
+        if cell is None or cell != net:
+            sys.exit(f"{sdc}: the {side} derate must be set once for cells and once for nets, alike "
+                     f"(cells {cell}, nets {net})")
+        factors[side] = cell
+    return factors, left_out
+
+
+def group_end(text, start):
+    """Index just past the brace that closes the group whose '{' is at start."""
+    depth = 0
+    index = start
+    while index < len(text):
+        character = text[index]
+        if character == '"':
+            index = text.index('"', index + 1)
+        elif character == "{":
+            depth += 1
+        elif character == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+        index += 1
+    sys.exit("unbalanced braces")
+
+
+def scale_values(table, factor):
+    def scale_string(match):
+        numbers = [float(value) for value in match.group(1).split(",")]
+        return '"' + ",".join(f"{value * factor:.4f}".rstrip("0").rstrip(".") for value in numbers) + '"'
+
+    def scale_attribute(match):
+        return re.sub(r'"([^"]*)"', scale_string, match.group(0))
+
+    scaled, count = re.subn(r"\bvalues\s*\(.*?\)\s*;", scale_attribute, table, flags=re.S)
+    if count != 1:
+        sys.exit(f"a delay table with {count} values attributes")
+    return scaled
+
+
+def scale_timing(timing, factor, counts):
+    kind = re.search(r'\btiming_type\s*:\s*"?(\w+)"?\s*;', timing)
+    kind = kind.group(1) if kind else "combinational"
+    if kind in CHECK_TYPES or kind.startswith(CHECK_PREFIXES):
+        counts[kind] = counts.get(kind, 0) + 1
+        return timing
+    if kind not in DELAY_TYPES:
+        sys.exit(f"timing type {kind} is neither a delay nor a check known to this script")
+    unhandled = UNHANDLED.search(timing)
+    if unhandled:
+        sys.exit(f"{kind} arc with {unhandled.group(1)}, which this script does not scale")
+    pieces = []
+    last = 0
+    tables = 0
+    for table in re.finditer(r"\b(cell_rise|cell_fall)\s*\([^)]*\)\s*\{", timing):
+        end = group_end(timing, table.end() - 1)
+        pieces.append(timing[last:table.start()])
+        pieces.append(scale_values(timing[table.start():end], factor))
+        last = end
+        tables += 1
+    if not tables:
+        sys.exit(f"{kind} arc without cell_rise or cell_fall")
+    pieces.append(timing[last:])
+    counts[kind] = counts.get(kind, 0) + 1
+    return "".join(pieces)
+
+
+def write_model(text, source, name, factor, side, out):
+    library = re.search(r"^\s*library\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)
+    if not library:
+        sys.exit(f"{source}: no library group")
+    counts = {}
+    pieces = [text[:library.start(1)], name, text[library.end(1):library.end(0)]]
+    last = library.end(0)
+    for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text):
+        if timing.start() < last:
+            continue
+        end = group_end(text, timing.end() - 1)
+        pieces.append(text[last:timing.start()])
+        pieces.append(scale_timing(text[timing.start():end], factor, counts))
+        last = end
+    pieces.append(text[last:])
+    header = (f"/* Generated by scripts/handoff_models.py from {os.path.basename(source)}: "
+              f"delay arcs times {factor:g}, for read_liberty -{side}. */\n")
+    with open(out, "w") as file:
+        file.write(header + "".join(pieces))
+    scaled = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()) if kind in DELAY_TYPES)
+    kept = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()) if kind not in DELAY_TYPES)
+    print(f"{out}: library {name}, scaled by {factor:g}: {scaled}; left as written: {kept}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("model", help="the corner's model as the back end wrote it (bjp_CORNER.lib)")
+    parser.add_argument("--sdc", required=True, help="the constraints that hold the block's derates")
+    parser.add_argument("--late", required=True, help="model to write for read_liberty -max")
+    parser.add_argument("--early", required=True, help="model to write for read_liberty -min")
+    arguments = parser.parse_args()
+
+    factors, left_out = derates(arguments.sdc)
+    # The macros' own derates are left out: no path to an output port starts at a macro or
+    # passes one (the outputs are registered in standard cells), so the block's cell and
+    # net derate is the whole derate of every clock-to-output arc. The Liberty check of the
+    # hand-off would show a macro on such a path as a difference of several ps.
+    for line in left_out:
+        print(f"not applied: {line}")
+
+    text = open(arguments.model).read()
+    corner = re.search(r"^\s*library\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)
+    if not corner:
+        sys.exit(f"{arguments.model}: no library group")
+
+    # The setup and hold tables stay as written because they already hold the derates: the
+    # model took them from the block's derated internal paths (late data against the early
+    # clock for setup, the reverse for hold). Transitions stay too, since a derate moves
+    # delays, never slews.
+    write_model(text, arguments.model, corner.group(1) + "_late", factors["late"], "max", arguments.late)
+    write_model(text, arguments.model, corner.group(1) + "_early", factors["early"], "min", arguments.early)
+
+
+if __name__ == "__main__":
+    main()
