@@ -80,10 +80,9 @@ straps (see Supply). The LEF blocks M1 to M9 over the whole die.
 Because the die equals the core, the supply rails of the first and last rows lie on
 the south and north edges, centred on them, as do the via stacks that join the M9
 straps to those rails (30 on the north edge and 15 on the south edge, where no macro
-stands under the strap end). These shapes reach past the
-edge by 9 nm on M1 and M2 and by up to 40 nm from M3 to M9 (the M9 landing of the
-top via), and the kit cells of those rows reach up to 33 nm past it on the base
-layers. The LEF's blockages follow them, layer by layer, and no signal shape and no
+stands under the strap end). These shapes reach past the edge by 9 nm on M1 and M2
+and by up to 40 nm from M3 to M9 (the M9 landing of the top via), and the kit cells
+of those rows reach up to 33 nm past it on the base layers. The LEF's blockages follow them, layer by layer, and no signal shape and no
 pin lies outside the die. A block that abuts our north or south edge must therefore
 carry the same rail net on the shared edge (VSS on the south edge, VDD on the north
 edge) and keep its own M3 to M9 wiring clear of a 40 nm strip beyond our edge, as it
@@ -473,6 +472,29 @@ timing path that starts or ends at a macro, at every corner (these are timed wit
 of the Liberty models passes through a macro.
 
 
+Moving from 1.0 to 1.1
+======================
+
+Release 1.1 is the 1.0 layout after a metal-only ECO, so a tile that has placed 1.0
+keeps its placement. The outline, the signal pins, the netlist (byte for byte), every
+cell and its place, and every wire and via from M1 to M8 are those of 1.0, and the
+sign-off run of 1.1 holds them to the 1.0 database. Only these differ:
+
+* the M9 strap wires end on the north and south edges (y 0 to 125.55 um) instead of
+  up to 40 nm past them,
+* the supply pins of the DEF and LEF are the 66 M9 straps alone, without the 1.0
+  squares on M1 and M2 at the row-rail ends on the west and east edges,
+* the LEF's blockages follow each layer's own shapes instead of one box on every
+  layer,
+* the timing models are a late and early pair for each corner with the block's
+  derates inside, read with ``-max`` and ``-min`` and not derated again (see Timing
+  models), in place of one model for each corner that the tile had to derate by 5%.
+
+The tile swaps the GDS, LEF, DEF and Liberty files and drops its own derate on the
+block instance. The netlist and the constraints are unchanged in content. The SPEF is
+extracted again from the ECO's database and differs from 1.0's in 3,604 of its 3.0
+million lines, all small coupling capacitances.
+
 Open items
 ==========
 
@@ -484,16 +506,7 @@ points below concern integration.
   input). The sessions that write the Liberty models time without the port driver
   and read worst hold slacks of +16.4 ps at SS, +9.7 ps at TT and +0.6 ps at FF.
   A tile driver faster than that buffer must be timed with the models.
-* Besides the M9 straps, the supply pins of the DEF and LEF contain 18 nm squares on
-  M1 and M2 at the ends of the row rails on the west and east edges (233 for each
-  net, layer and edge). They are not part of the supply contract, and the drop
-  analysis does not feed them.
-* The M9 straps reach up to 40 nm beyond the outline at the north and south edges
-  (y -0.040 to 125.590), and the LEF's blockages on every layer span the same
-  y range.
-* The Liberty models' setup and hold agree with the routed timing within 0.4 ps at
-  every corner, but their clock-to-output arcs are up to 36 ps (5%) optimistic as
-  written, because the block's 5% timing derates are not in them. Timed with the
-  same derate on the model's cell delays they agree within 0.8 ps, so the tile must
-  time the models with its own 5% derate (``liberty_check.txt``, run record
-  ``runs/handoff.rst``).
+* The supply rails of the first and last rows, the via stacks on them and the kit
+  cells of those rows reach up to 40 nm past the north and south edges, because the
+  die equals the core (see Outline and pins). A metal-only change cannot move them,
+  and a die margin of at least 0.04 um at both edges, a new outline, would.

@@ -132,3 +132,53 @@ Manifest
 
 The manifest lists 18 files; the ``bjp.v`` checksum is the one that
 ``scan_chains.txt`` names as the netlist it traced.
+
+Package of release 1.1
+======================
+
+The clean ``make signoff`` of commit ``1c0852f`` built both packages from an empty
+``build/``: release 1.0's in ``build/handoff/`` as above, and release 1.1's in
+``build/handoff_1.1/`` from the metal-only ECO's database (``make handoff-eco``, record
+``runs/metal_eco.rst``). The run took 131 minutes and ended with exit 0. The 1.1
+package has 21 files. Its netlist and ``power.txt`` equal 1.0's, its constraints time
+alike, and its LEF and DEF carry the supply pins and blockages of the ECO.
+
+``liberty_check.txt`` now times each corner's late and early model as the tile reads
+them, ``read_liberty -max`` and ``-min`` with no derate on the model, against the flat
+timing of the ECO's database, and fails on any arc more than 1 ps apart::
+
+    SS, model as written: largest difference +0.782 ps, clock-to-output late of residual_ready (model 774.385, flat 773.603)
+    SS, setup: +0.316 ps at pass_in_data[338] (model -64.340, flat -64.656)
+    SS, hold: -0.243 ps at pass_in_data[130] (model 218.750, flat 218.993)
+    SS, clock-to-output late: +0.782 ps at residual_ready (model 774.385, flat 773.603)
+    SS, clock-to-output early: -0.648 ps at residual_ready (model 672.723, flat 673.371)
+    TT, model as written: largest difference +0.712 ps, clock-to-output late of result_data[33] (model 385.085, flat 384.373)
+    TT, setup: +0.103 ps at csr_value[65] (model -56.740, flat -56.843)
+    TT, hold: +0.119 ps at pass_in_data[250] (model 151.020, flat 150.901)
+    TT, clock-to-output late: +0.712 ps at result_data[33] (model 385.085, flat 384.373)
+    TT, clock-to-output early: -0.372 ps at pass_out_data[71] (model 370.477, flat 370.849)
+    FF, model as written: largest difference +0.750 ps, clock-to-output late of residual_ready (model 412.410, flat 411.660)
+    FF, setup: -0.117 ps at pass_in_data[338] (model -78.980, flat -78.863)
+    FF, hold: +0.525 ps at csr_value[113] (model 156.380, flat 155.855)
+    FF, clock-to-output late: +0.750 ps at residual_ready (model 412.410, flat 411.660)
+    FF, clock-to-output early: -0.238 ps at pass_out_data[450] (model 270.356, flat 270.594)
+    Arcs on one side only, beyond the waived holds: none
+    PASS: every arc of the model as written within 1 ps of the flat timing
+
+Setup and hold are the same as in 1.0's models, and the clock-to-output arcs, which
+were up to 36 ps optimistic, now agree within 0.8 ps late and 0.7 ps early. A pair
+swapped, and the unscaled 1.0 model read as both, each failed the check in a
+development run. In the same run, with a global 5% derate applied on top of the pair
+(the wrong way to read it), the late arc read 39.5 ps pessimistic at SS, and an instance derate of 1.0 on the block
+brings it back, as the integration notes say.
+
+Manifest excerpt::
+
+    # commit 1c0852fa58f8ca75228f11566c5e7aa2e871bc34 (2026-12-24 02:50:43 +0000 ...)
+    # the working tree differed from that commit in 1 files when the package was made:
+    #   M runs/signoff.csv
+    39da00e961734551ccc7b8bc25cd2e7fd70ff2aa81db41493bbc44627cd48f65  bjp_SS_late.lib
+    64f81828b6093fb84f6a47e493a1de576189a9f5b6848396cd1d644b352c30dc  bjp.lef
+
+The one file that differed is the figures that the run's own ``--record`` wrote, and
+it is committed with the run's records.

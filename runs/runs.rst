@@ -163,3 +163,30 @@ the utilisation counts cells, taps and macros over the core.
      - 800 tracks
      - 0 judged markers
      - SIGNOFF PASS with the release bars, record 28 of 28; same DEF, netlist and figures
+   * - metal-only ECO, layout checks and 14 deck draws (``metal_eco.rst``)
+     - ``1c0852f`` working tree
+     - ECO on the 1.0 database; ``--only`` layout, timing, frozen, drc ``--seed`` 1 to 14
+     - +75.8 ps
+     - 0
+     - +5.1 ps
+     - n/a (no routing)
+     - 0 judged markers on every draw
+     - frozen 24 of 24, drop 1.52% / 1.57%, supply pins and outline checks pass
+   * - clean ``make signoff`` of both releases (``metal_eco.rst``, ``signoff_run.rst``)
+     - ``1c0852f``
+     - GDS, ECO, both whole sign-off runs, own checks, both hand-off packages
+     - +75.8 ps
+     - 0
+     - +5.1 ps
+     - 800 tracks
+     - 0 judged markers
+     - SIGNOFF PASS for bjp (29) and bjp-eco (30, frozen 24 of 24); drop 1.52% / 1.57% on 1.1; own checks and both packages built; 131 minutes
+   * - release run of 1.1 (``metal_eco.rst``)
+     - ``1c0852f`` ECO layout
+     - ``signoff run signoff/bjp_eco.toml --release``
+     - +75.8 ps
+     - 0
+     - +5.1 ps
+     - 800 tracks
+     - 0 judged markers
+     - SIGNOFF PASS with the release bars, 31 checks, record 28 of 28

@@ -25,3 +25,29 @@ bjp,setup_slack_ns,0.075769
 bjp,synth_cells,42460
 bjp,timed_endpoints,53386
 bjp,wire_length_um,580701
+bjp-eco,apply_cycles_times_lanes,64
+bjp-eco,bench_apply_block_cycles,16
+bjp-eco,bench_idle_from_ns,2049
+bjp-eco,bench_idle_to_ns,13809
+bjp-eco,bench_invert_block_cycles,326
+bjp-eco,bench_lanes,4
+bjp-eco,bench_load_from_ns,16471
+bjp-eco,bench_load_to_ns,58276
+bjp-eco,bench_quarter_block_cycles,4432
+bjp-eco,bench_quarter_from_ns,23445
+bjp-eco,bench_quarter_full_load_block_cycles,1108
+bjp-eco,bench_quarter_to_ns,54718
+bjp-eco,bench_setup_block_cycles,1108
+bjp-eco,cell_area_um2,7904.61
+bjp-eco,core_area_um2,25227.3
+bjp-eco,die_area_um2,25227.3
+bjp-eco,excepted_endpoints,314
+bjp-eco,exceptions,16
+bjp-eco,hold_slack_ns,0.00514
+bjp-eco,max_delays_ns,11.176
+bjp-eco,period_ns,1.176
+bjp-eco,power_mw,50.9591
+bjp-eco,setup_slack_ns,0.075769
+bjp-eco,synth_cells,42460
+bjp-eco,timed_endpoints,53386
+bjp-eco,wire_length_um,580701

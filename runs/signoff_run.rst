@@ -167,3 +167,14 @@ hand-off step then found the route stage's inputs changed once more and started 
 route again, and it was stopped. The hand-off package was therefore built by the
 second clean run (``runs/handoff.rst``), whose final DEF and netlist are identical
 to this run's.
+
+Repeated with release 1.1
+-------------------------
+
+The clean ``make signoff`` of commit ``1c0852f`` (record ``runs/metal_eco.rst``) built
+release 1.0 again from an empty ``build/`` and gave the same final DEF
+(sha256 ``85293394``) and netlist (``ad5cc153``). Its whole run of
+``signoff/bjp.toml`` ended ``SIGNOFF PASS bjp: 29 passed``, now with two planted
+faults caught (the queue clock gate held open besides the register port's reset), and
+left the ``bjp`` rows of ``runs/signoff.csv`` unchanged. The drop read 1.5256% on VDD
+and 1.5654% on VSS, against 1.53% and 1.57% above.
