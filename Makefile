@@ -9,10 +9,12 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export VT_FLAVOURS ?= RVT LVT
 export MACROS = fakeram_256x128 fakeregfile_64x64
 
-# Rows and sites of the core, frozen at RTL freeze: 465 rows of 0.27 um and 3,721 sites of
+# Rows and sites of the die, frozen at RTL freeze: 465 rows of 0.27 um and 3,721 sites of
 # 0.054 um give 200.934 x 125.55 um, the outline that 54% utilisation at 1.6:1 gave on the
-# first full pass. Empty, the outline follows synthesis.
+# first full pass. Empty, the outline follows synthesis. The core leaves CORE_INSET rows
+# of the die free at the north and south edges.
 export FROZEN_OUTLINE ?= 465 3721
+export CORE_INSET ?= 1
 
 # slow-corner Liberty, cells of each flavour first and the macros' typical views last
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -33,7 +35,6 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 # Pictures of the final layout: the floorplan with a small copy for the README, and the
 # power grid over the static drop that the sign-off run left in IR_DIR
@@ -83,8 +84,8 @@ global_place: $(BUILD)/global_place/bjp.odb
 scan_stitch: $(BUILD)/scan_stitch/bjp.odb
 place: $(BUILD)/place/bjp.odb
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/bjp.v $(SDC_ALL) $(FLOW_COMMON) flow/floorplan.tcl FORCE
-	$(call stamp)
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/bjp.v $(SDC_ALL) $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tsv FORCE
+	$(call stamp,$(FROZEN_OUTLINE) $(CORE_INSET))
 
 $(BUILD)/floorplan/bjp.odb: $(BUILD)/floorplan/inputs.sha
 	SYNTH_NETLIST=$(BUILD)/synth/bjp.v SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log)
@@ -175,44 +176,26 @@ signoff-function:
 signoff-early: $(BUILD)/global_place/bjp.odb
 	signoff run signoff/bjp.toml --early $(BUILD)/global_place/bjp.def -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/early
 
-# Sign-off from a clean checkout: the flow to GDS and the hand-off views, the metal-only
-# ECO of release 1.1 with its views, the whole sign-off run of each release in both modes
-# at every corner, the project's own checks beside them, then the hand-off package of each
-# release. Each step runs even when an earlier one fails, and the target fails if any of
-# them did.
-.PHONY: signoff signoff-run signoff-run-eco signoff-runs
-signoff: backend metal_eco metal_eco_views
-	$(MAKE) power-sources power-sources-eco
-	status=0; $(MAKE) -k -j2 signoff-runs checks-all || status=1; \
-	$(MAKE) handoff-all || status=1; exit $$status
+# Sign-off from a clean checkout: the flow to GDS and the hand-off views, the whole sign-off
+# run in both modes at every corner with the project's own checks beside it, then the
+# hand-off package. Each step runs even when an earlier one fails, and the target fails
+# if any of them did.
+.PHONY: signoff signoff-run
+signoff: backend
+	$(MAKE) power-sources
+	status=0; $(MAKE) -k -j2 signoff-run checks-all || status=1; \
+	$(MAKE) -j2 handoff || status=1; exit $$status
 
 # The static drop analysis feeds the grid only at the strap ends on the die edges, where
 # the tile's mesh meets ours. The list follows the grid and is committed with it.
-.PHONY: power-sources power-sources-eco
+.PHONY: power-sources
 power-sources: $(BUILD)/final/bjp.odb
 	python3 scripts/power_sources.py $(BUILD)/final/bjp.def signoff/power_sources.toml
 
-power-sources-eco: $(ECO_DIR)/bjp.odb
-	python3 scripts/power_sources.py $(ECO_DIR)/bjp.def signoff/power_sources_eco.toml
-
-# one whole sign-off run at a time
-signoff-runs:
-	status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-run-eco || status=1; exit $$status
-
-# The own checks run two at a time beside the sign-off runs.
-.PHONY: checks-all handoff-all handoff-eco
+# The own checks run two at a time beside the sign-off run.
+.PHONY: checks-all
 checks-all:
 	$(MAKE) -k -j2 checks
 
-handoff-all:
-	status=0; $(MAKE) -j2 handoff || status=1; $(MAKE) -j2 handoff-eco || status=1; exit $$status
-
-handoff-eco: $(ECO_DIR)/bjp.gds metal_eco_views
-	$(MAKE) handoff HANDOFF_LAYOUT=$(ECO_DIR) HANDOFF_VIEWS=$(ECO_DIR)/views HANDOFF=$(BUILD)/handoff_1.1 \
-	    HANDOFF_WORK=$(BUILD)/handoff_1.1_work HANDOFF_MODELS=pair
-
 signoff-run:
 	signoff run signoff/bjp.toml --record -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/bjp
-
-signoff-run-eco:
-	signoff run signoff/bjp_eco.toml --record -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/bjp-eco

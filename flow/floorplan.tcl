@@ -39,12 +39,32 @@ set sites [expr {int(ceil($aspect * $rows * $row_height / $site_width))}]
 if {[info exists ::env(FROZEN_OUTLINE)] && $::env(FROZEN_OUTLINE) ne ""} {
     lassign $::env(FROZEN_OUTLINE) rows sites
 }
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 0
-source $platform/openRoad/make_tracks.tcl
-
 set width [expr {$sites * $site_width}]
 set height [expr {$rows * $row_height}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $width $height]
+
+# The core stands CORE_INSET rows inside the die at the north and south edges, so that the
+# rails of the first and last rows, the stacks on them and the cells' shapes over those
+# rows all stay inside the die. The west and east edges keep the core on the die edge.
+set inset [expr {[info exists ::env(CORE_INSET)] && $::env(CORE_INSET) ne "" ? $::env(CORE_INSET) : 0}]
+set core_bottom [expr {$inset * $row_height}]
+set core_top [expr {($rows - $inset) * $row_height}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 $core_bottom $width $core_top]
+
+# The first row is flipped, as the first row above the die edge was in releases 1.0 and
+# 1.1, so that every rail keeps the net it had there: VDD on the south core edge and
+# VSS on the north one, and the same nets at the rail ends on the west and east edges.
+foreach row [$block getRows] {
+    set name [$row getName]
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    set count [$row getSiteCount]
+    set spacing [$row getSpacing]
+    set orient [expr {[$row getOrient] eq "R0" ? "MX" : "R0"}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
+}
+source $platform/openRoad/make_tracks.tcl
+puts [format "outline: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, core y %.2f to %.2f um" $cell_area $macro_area $width $height $core_bottom $core_top]
 
 proc um {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -91,6 +111,13 @@ proc snap_to_tracks {name} {
     set left [expr {$left - $dx}]
     set bottom [expr {$bottom - $dy}]
     set core [$block getCoreArea]
+
+    # A macro on the core's south edge goes up to the next track instead.
+    if {$bottom < [$core yMin] && $dy > 0} {
+        set grid [expr {[$layer getDirection] eq "HORIZONTAL" ? $own : $next}]
+        lassign [$grid getGridPatternY 0] origin lines step
+        set bottom [expr {$bottom + $step}]
+    }
     if {$left < [$core xMin] || $bottom < [$core yMin]} {
         error "$name would leave the core on its way onto the tracks"
     }
@@ -123,10 +150,10 @@ set field_left [on_sites [expr {($width - $field_width) / 2}]]
 set field_right [expr {$field_left + $field_width}]
 set x $field_left
 foreach {left right} $store {
-    place_macro -macro_name $left -location [list $x 0] -orientation MY -exact
+    place_macro -macro_name $left -location [list $x $core_bottom] -orientation MY -exact
     snap_to_tracks $left
     set x [expr {$x + $store_width + $store_channel}]
-    place_macro -macro_name $right -location [list $x 0] -orientation R0 -exact
+    place_macro -macro_name $right -location [list $x $core_bottom] -orientation R0 -exact
     snap_to_tracks $right
     set x [expr {$x + $store_width + $store_gap}]
 }
@@ -144,7 +171,7 @@ set queue_channel 6.0
 set halo 2.0
 set queue_left [on_sites [expr {$field_left - 2 * $halo - 2 * $queue_width - $queue_channel}]]
 set queue_right [expr {$queue_left + 2 * $queue_width + $queue_channel}]
-set queue_rows [list [expr {$height - $queue_height}] 0]
+set queue_rows [list [expr {$core_top - $queue_height}] $core_bottom]
 foreach {left right} $queue y $queue_rows {
     place_macro -macro_name $left -location [list $queue_left $y] -orientation MY -exact
     snap_to_tracks $left
@@ -205,7 +232,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset -spacing [expr {$strap_pitch / 2.0 - $strap_width}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
@@ -287,112 +314,51 @@ proc thin_macro_stacks {master} {
 }
 thin_macro_stacks fakeram_256x128
 
-# Pins come after the grid, so that the north and south pins can keep clear of its stacks.
-
-# Pass-through pins: bit k of the bus sits at the same height on both side edges,
-# alternating between M4 and M6 over 60 um, so each layer carries every other bit.
+# supply pins
+# The pins of VDD and VSS are the M9 straps alone, as the supply contract has them.
 set tech [ord::get_db_tech]
-set pass_in [concat [get_ports {pass_in_data[*]}] [get_ports {pass_in_sideband[*]}]]
-set pass_out [concat [get_ports {pass_out_data[*]}] [get_ports {pass_out_sideband[*]}]]
-set pass_bits [llength $pass_in]
-set step [expr {($pass_high - $pass_low) / $pass_bits}]
-for {set bit 0} {$bit < $pass_bits} {incr bit} {
-    set layer [expr {$bit % 2 ? "M6" : "M4"}]
-    set tracks [$block findTrackGrid [$tech findLayer $layer]]
-    set y [expr {double([track_below $tracks Y [um [expr {$pass_low + $bit * $step}]]]) / $dbu}]
-    place_pin -pin_name [get_full_name [lindex $pass_in $bit]] -layer $layer -location [list 0 $y] -force_to_die_boundary
-    place_pin -pin_name [get_full_name [lindex $pass_out $bit]] -layer $layer -location [list $width $y] -force_to_die_boundary
-}
-
-# North and south pins on M5 stay out of a band around each stack of the grid in the
-# first and last rows, because a pin beside a stack's landing pad shorts to it or breaks
-# the wide-wire spacing and end-of-line rules. A band is the pad widened on each side by
-# the spacing that the pad's size asks for and one track.
-set pin_layer [$tech findLayer M5]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set core [$block getCoreArea]
-set pads {bottom {} top {}}
-foreach net {VDD VSS} {
-    foreach wire [[$block findNet $net] getSWires] {
-        foreach box [$wire getWires] {
-            if {![$box isVia]} continue
-            foreach shape [via_shapes $box $pin_layer] {
-                lassign $shape x0 y0 x1 y1
-                set spacing [$pin_layer getSpacing [expr {min($x1 - $x0, $y1 - $y0)}] [expr {max($x1 - $x0, $y1 - $y0)}]]
-                set keep [expr {$spacing + [$pin_layer getPitch]}]
-                set span [list [expr {$x0 - $keep}] [expr {$x1 + $keep}]]
-                if {$y0 < [$core yMin] + $row_height} {
-                    dict lappend pads bottom $span
-                }
-                if {$y1 > [$core yMax] - $row_height} {
-                    dict lappend pads top $span
-                }
+set m9 [$tech findLayer M9]
+foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m9} {
+                odb::dbBox_create $bpin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
             }
         }
     }
+    $bpin setPlacementStatus FIRM
 }
 
-proc merge_spans {spans} {
-    set merged {}
-    foreach span [lsort -integer -index 0 $spans] {
-        lassign $span low high
-        if {[llength $merged] && $low <= [lindex $merged end 1]} {
-            lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
-        } else {
-            lappend merged $span
-        }
+# Signal pins keep the names, layers, shapes and places of release 1.1, which the tile
+# has routed to. They come from the pin table that was generated from that release.
+set pin_table [open flow/pins.tsv]
+set placed 0
+while {[gets $pin_table line] >= 0} {
+    if {[string match "#*" $line] || [string match "name\t*" $line]} continue
+    lassign [split $line "\t"] name direction use layer x0 y0 x1 y1 status
+    if {$use ne "SIGNAL"} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "pin table: no port $name"
     }
-    return $merged
-}
-
-set bands {}
-set excluded {}
-dict for {edge spans} $pads {
-    if {![llength $spans]} {
-        error "no stack of the grid found along the $edge edge"
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
     }
-    dict set bands $edge [merge_spans $spans]
-    foreach band [dict get $bands $edge] {
-        lassign $band low high
-        lappend excluded -exclude [format "%s:%.3f-%.3f" $edge [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
-    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus [dict get {FIXED FIRM PLACED PLACED} $status]
+    incr placed
 }
-puts "pins kept out of [llength [dict get $bands bottom]] bands on the south edge and [llength [dict get $bands top]] on the north edge"
-
-proc clear_of {bands x} {
-    foreach band $bands {
-        lassign $band low high
-        if {$x >= $low && $x <= $high} {
-            return 0
-        }
-    }
-    return 1
+close $pin_table
+set signals [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^(VDD|VSS)$}]]
+if {$placed != $signals} {
+    error "pin table places $placed signal pins, the design has $signals signal ports"
 }
-
-# core_clk enters at the middle of the south edge, between the two store pairs, on the
-# nearest M5 track west of the middle that is clear of the stacks
-set tracks [$block findTrackGrid $pin_layer]
-set x [track_below $tracks X [um [expr {$width / 2}]]]
-while {![clear_of [dict get $bands bottom] $x]} {
-    set x [track_below $tracks X [expr {$x - 1}]]
-}
-place_pin -pin_name core_clk -layer M5 -location [list [expr {double($x) / $dbu}] 0] -force_to_die_boundary
-
-# Other pins by interface and edge. The north split follows the plan's 211 um outline
-# (CSR at x 0-90, residual and result at x 120-211) and scales with the outline. The
-# CSR pins over the queue's north pair reach the rows below it on M5 over the macro,
-# which blocks M1 to M4 only. With the CSR pins moved east of the pair instead, the
-# CSR registers moved into the middle of the north row, where the lanes' and the
-# store channels' wires already crowd, and global routing overflowed twice as much there.
-set scale [expr {$width / 211.0}]
-proc span {edge from to} {
-    return [format "%s:%.2f-%.2f" $edge $from $to]
-}
-set_io_pin_constraint -region [span top 0 [expr {90 * $scale}]] -pin_names [get_ports {csr_*}]
-set_io_pin_constraint -region [span top [expr {120 * $scale}] $width] -pin_names [get_ports {residual_* result_*}]
-set_io_pin_constraint -region [span bottom 0 [expr {$queue_left - $halo}]] -pin_names [get_ports {reg_* core_rst_n}]
-set_io_pin_constraint -region [span bottom [expr {$field_right + $halo}] $width] -pin_names [get_ports {scan_*}]
-place_pins -hor_layers M4 -ver_layers M5 {*}$excluded
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_supplies 0

@@ -1,8 +1,7 @@
 # Hand-off package in $(HANDOFF), from a final database, its views and the power runs:
 # layout, abstract, netlist and scan chains, timing models and parasitics of each corner,
 # the constraints of both modes standing alone, power, a check of the timing models and a
-# manifest. Work files of the steps go to $(HANDOFF_WORK). Release 1.0's package comes
-# from the flow's final database, release 1.1's from the metal-only ECO (make handoff-eco).
+# manifest. Work files of the steps go to $(HANDOFF_WORK).
 
 include tools/handoff.mk
 
@@ -13,9 +12,9 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_MODES = func shift
 
-# Release 1.0 has one timing model a corner, release 1.1 (HANDOFF_MODELS=pair) a late and
-# an early model a corner with the block's derates in their delay arcs.
-HANDOFF_MODELS ?= single
+# A late and an early timing model a corner with the block's derates in their delay arcs
+# (HANDOFF_MODELS=single gives one model a corner, as release 1.0 had).
+HANDOFF_MODELS ?= pair
 model_files = $(if $(filter pair,$(HANDOFF_MODELS)),$(HANDOFF)/bjp_$(1)_late.lib $(HANDOFF)/bjp_$(1)_early.lib,$(HANDOFF)/bjp_$(1).lib)
 
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,bjp.gds bjp.lef bjp.v scan_chains.txt power.txt liberty_check.txt) \

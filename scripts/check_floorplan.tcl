@@ -10,8 +10,9 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set width [expr {double([$core dx]) / $dbu}]
-set height [expr {double([$core dy]) / $dbu}]
+set die [$block getDieArea]
+set width [expr {double([$die dx]) / $dbu}]
+set height [expr {double([$die dy]) / $dbu}]
 set faults 0
 
 proc fault {text} {
@@ -43,7 +44,7 @@ foreach inst [$block getInsts] {
 }
 
 # outline and starting utilisation
-set core_area [expr {$width * $height}]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set aspect [expr {$width / $height}]
 if {abs($aspect - 1.6) > 0.01} {
@@ -59,7 +60,10 @@ if {$::env(CHECK_STAGE) eq "start"} {
     }
 }
 
-# macros: legal, R0 or MY only, store pairs flush south and facing their channel
+# macros: legal, R0 or MY only, store pairs flush with the core's south edge and facing
+# their channel. The macros' pins go on the M4 tracks, which can move a macro up to one
+# pitch off its edge.
+set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 foreach text [macro_faults] {
     fault "macro: $text"
 }
@@ -75,7 +79,8 @@ foreach {left right} $store {
         fault "store pair [$left getName], [$right getName] is [$left getOrient], [$right getOrient], not MY, R0 around its channel"
     }
     foreach inst [list $left $right] {
-        if {[[$inst getBBox] yMin] != [$core yMin]} {
+        set bottom [[$inst getBBox] yMin]
+        if {$bottom < [$core yMin] || $bottom >= [$core yMin] + $pitch} {
             fault "[$inst getName] is not flush with the south edge"
         }
     }
@@ -85,9 +90,7 @@ set field_right [[[lindex $store end] getBBox] xMax]
 set field_top [[[lindex $store 0] getBBox] yMax]
 # Working queue: in the west column beside the field, one pair flush with the south
 # edge and the other flush with the north edge, so that no M9 strap carries the
-# current of two queue macros. The queue's pins go on the M4 tracks, which can move
-# a macro up to one pitch off its edge.
-set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+# current of two queue macros.
 set south 0
 set north 0
 foreach inst $macros {
@@ -185,11 +188,15 @@ if {[lsort [dict keys $layer_count]] ne {M4 M6} || abs([dict get $layer_count M4
     pass "pass-through pins by layer: $layer_count"
 }
 
-# North and south pins clear of the grid's via stacks: no pin on M5 within the spacing
-# that a stack's landing pad asks for
+# North and south pins clear of the grid's via stacks within a row of the die edge: no
+# pin on M5 within a band around a stack's landing pad, the pad widened along the edge by
+# the spacing that its size asks for and one track, so that each pin's wire can leave
+# it along M5. The band runs across the strip between the core and the die edge, and
+# holds pin centres, as the pin placer's exclusions did.
 set pin_layer [[ord::get_db_tech] findLayer M5]
+set keep_pitch [$pin_layer getPitch]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set pads {}
+set bands {south {} north {}}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach wire [$net getSWires] {
@@ -197,9 +204,13 @@ foreach net [$block getNets] {
             if {![$box isVia]} continue
             foreach shape [via_shapes $box $pin_layer] {
                 lassign $shape x0 y0 x1 y1
-                if {$y0 < [$core yMin] + $row_height || $y1 > [$core yMax] - $row_height} {
-                    set spacing [$pin_layer getSpacing [expr {min($x1 - $x0, $y1 - $y0)}] [expr {max($x1 - $x0, $y1 - $y0)}]]
-                    lappend pads [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+                set spacing [$pin_layer getSpacing [expr {min($x1 - $x0, $y1 - $y0)}] [expr {max($x1 - $x0, $y1 - $y0)}]]
+                set band [list [expr {$x0 - $spacing - $keep_pitch}] [expr {$x1 + $spacing + $keep_pitch}]]
+                if {$y0 < [$die yMin] + $row_height} {
+                    dict lappend bands south $band
+                }
+                if {$y1 > [$die yMax] - $row_height} {
+                    dict lappend bands north $band
                 }
             }
         }
@@ -210,10 +221,13 @@ foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {
         foreach shape [$pin getBoxes] {
             if {[$shape getTechLayer] ne $pin_layer} continue
-            set pin_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            foreach pad $pads {
-                if {[overlap $pin_box $pad] > 0} {
-                    fault "pin [$bterm getName] lies within spacing of a stack of the grid"
+            set edge [expr {[$shape yMin] <= [$die yMin] ? "south" : [$shape yMax] >= [$die yMax] ? "north" : ""}]
+            if {$edge eq ""} continue
+            foreach band [dict get $bands $edge] {
+                lassign $band low high
+                set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                if {$centre >= $low && $centre <= $high} {
+                    fault "pin [$bterm getName] lies in the band of a stack of the grid on the $edge edge"
                     incr crowded
                     break
                 }
@@ -222,7 +236,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {!$crowded} {
-    pass "north and south pins clear of [llength $pads] stack pads"
+    pass "north and south pins clear of [llength [dict get $bands south]] stack bands on the south edge and [llength [dict get $bands north]] on the north edge"
 }
 
 # pass-through flops in their columns at the side edges

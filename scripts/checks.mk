@@ -81,29 +81,27 @@ check-slvt:
 report-utilisation:
 	python3 scripts/utilisation.py $(PLACED_DEF) $(FINAL_DEF)
 
-# Release 1.1's views against the die and the supply contract, by default those of the
-# metal-only ECO (VIEW_DIR=$(BUILD)/final VIEW_LEF=$(BUILD)/views/bjp.lef judges 1.0's).
-# The rails of the first and last rows are centred on the die edge, and so are the via
-# stacks on them and the kit cells' shapes over those rows, so the outline check allows
-# them and counts them. check-outline-strict allows nothing.
-VIEW_DIR ?= $(BUILD)/metal_eco
-VIEW_LEF ?= $(VIEW_DIR)/views/bjp.lef
-outline_check = $(PYTHON_EXE) scripts/check_views.py outline --def $(VIEW_DIR)/bjp.def --lef $(VIEW_LEF) \
-	--gds $(VIEW_DIR)/bjp.gds --tech $(KLAYOUT_TECH) $(addprefix --kit-lef ,$(LEF_FILES))
+# The views against the die, the supply contract and the pin table of release 1.1 (an
+# outline check that allows nothing, as the tile takes only a block whose every shape
+# lies inside its die)
+VIEW_DIR ?= $(BUILD)/final
+VIEW_LEF ?= $(BUILD)/views/bjp.lef
 
-.PHONY: check-views check-outline check-outline-strict check-supply-pins report-region-density
+.PHONY: check-views check-outline-strict check-supply-pins check-pins report-region-density
 
-check-views: check-outline check-supply-pins
-
-check-outline:
-	@mkdir -p $(CHECKS)/views
-	@$(outline_check) --allow-row-edge > $(CHECKS)/views/outline.log 2>&1; \
-	$(call judge,$(CHECKS)/views/outline.log,^PASS outline)
+check-views: check-outline-strict check-supply-pins check-pins
 
 check-outline-strict:
 	@mkdir -p $(CHECKS)/views
-	@$(outline_check) > $(CHECKS)/views/outline_strict.log 2>&1; \
+	@$(PYTHON_EXE) scripts/check_views.py outline --def $(VIEW_DIR)/bjp.def --lef $(VIEW_LEF) \
+	    --gds $(VIEW_DIR)/bjp.gds --tech $(KLAYOUT_TECH) $(addprefix --kit-lef ,$(LEF_FILES)) > $(CHECKS)/views/outline_strict.log 2>&1; \
 	$(call judge,$(CHECKS)/views/outline_strict.log,^PASS outline)
+
+check-pins:
+	@mkdir -p $(CHECKS)/views
+	@python3 scripts/check_views.py pins --table flow/pins.tsv --def $(VIEW_DIR)/bjp.def --lef $(VIEW_LEF) \
+	    $(addprefix --kit-lef ,$(LEF_FILES)) > $(CHECKS)/views/pins.log 2>&1; \
+	$(call judge,$(CHECKS)/views/pins.log,^PASS pins)
 
 check-supply-pins:
 	@mkdir -p $(CHECKS)/views
