@@ -188,7 +188,9 @@ foreach run $runs {
     }
     lappend report [format "%-28s %6d %14s %14s %14s %14s" "whole block" [llength [get_cells *]] {*}[lmap value $all {mw $value}]]
     lappend report [format "%-28s %6s %14s %14s %14s %14s" "counted in the ratios" "" {*}[lmap value $counted {mw $value}]]
-    if {abs([lindex $all 3] - $design_total) > 1e-5 * abs($design_total) + 1e-12} {
+    # The timer keeps each cell's power and its own total in single precision, so over
+    # some 50,000 cells the two sums part by about 1e-5 of the total.
+    if {abs([lindex $all 3] - $design_total) > 1e-4 * abs($design_total) + 1e-12} {
         error "$run: the groups add up to [lindex $all 3] W, report_power gives $design_total W"
     }
     lappend report "  (the groups add up to report_power's total of [mw $design_total] mW)"

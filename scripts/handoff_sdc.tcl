@@ -81,6 +81,28 @@ proc timing_summary {} {
     return [join $lines "\n"]
 }
 
+# The timer keeps slacks in single precision, so two sessions can round an endpoint's
+# slack apart in its last place, and the sum over tens of thousands of endpoints with it.
+# Everything else must match to the digit, and each sum within 0.001 ps an endpoint.
+proc summaries_agree {summary expected} {
+    set lines [split $summary "\n"]
+    set others [split $expected "\n"]
+    if {[llength $lines] != [llength $others]} {
+        return 0
+    }
+    foreach line $lines other $others {
+        set pattern {^(.* endpoints (\d+) .*) sum (\S+)$}
+        if {[regexp $pattern $line -> head count sum] && [regexp $pattern $other -> other_head other_count other_sum]} {
+            if {$head ne $other_head || abs($sum - $other_sum) > 0.001 * $count} {
+                return 0
+            }
+        } elseif {$line ne $other} {
+            return 0
+        }
+    }
+    return 1
+}
+
 if {!$check} {
     # The SPEF comes before the constraints, so the helper measures the clock arrival on the
     # routed wires, and again after them, since the timer keeps the wire models it reduced
@@ -109,7 +131,7 @@ if {!$check} {
     set expected [string trim [read $file]]
     close $file
     puts $summary
-    if {$summary ne $expected} {
+    if {![summaries_agree $summary $expected]} {
         puts "written by the mode's own session:\n$expected"
         error "$out times differently alone than the constraints it was written from"
     }
