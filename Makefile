@@ -35,6 +35,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
+include tests/lanes.mk
 
 # Pictures of the final layout: the floorplan with a small copy for the README, and the
 # power grid over the static drop that the sign-off run left in IR_DIR
@@ -160,12 +161,13 @@ ci-flow: $(BUILD)/global_place/bjp.odb
 	@grep -h "^pass\|clean" $(BUILD)/global_place/check_start.log
 
 # CI on every landing: the model's self-check, the functional sign-off with mutants,
-# the flow through global placement with its stops, equivalence of that netlist, the
-# early sign-off run on the placed DEF and the floorplan check
+# the testbench runs at 2, 4 and 8 lanes with the clock-gating checks, the flow through
+# global placement with its stops, equivalence of that netlist, the early sign-off run
+# on the placed DEF and the floorplan check
 SIGNOFF_OUT = $(BUILD)/signoff
 
 .PHONY: ci model-check signoff-function signoff-early
-ci: model-check signoff-function ci-flow equiv signoff-early check-floorplan
+ci: model-check signoff-function test-lanes ci-flow equiv signoff-early check-floorplan
 
 model-check:
 	python3 model/check_model.py

@@ -1,7 +1,12 @@
+`ifndef BJP_LANES
+`define BJP_LANES 4
+`endif
+
 package bjp_pkg;
 
   // lane count, set from trial synthesis
-  localparam int LANES = 4;
+  // The lane runs of the testbench (tests/lanes.mk) define BJP_LANES to build 2 and 8 lanes.
+  localparam int LANES = `BJP_LANES;
 
   // lane pipeline
   localparam int FMA_LATENCY = 4;

@@ -1,4 +1,4 @@
-# Release 1.0: the layout of the flow's finishing stage
+# The layout of the flow's finishing stage
 include = ["signoff/bjp.limits.toml", "signoff/power_sources.toml", "signoff/bjp_common.toml"]
 
 # the layout that the checks read; -D layout=FOLDER judges a copy

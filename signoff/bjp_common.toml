@@ -1,5 +1,4 @@
-# Settings shared by the configurations of release 1.0 (bjp.toml) and of the metal-only
-# ECO of release 1.1 (bjp_eco.toml)
+# Settings of the block's sign-off, apart from the layout that bjp.toml names
 
 design = "design.json"
 
@@ -80,3 +79,31 @@ fails = "bench:run/test=handshake,seed=12,verilator+rand+reset+2,verilator+seed+
 name = "queue_gate_open"
 patch = "tests/faults/queue_gate_open.patch"
 fails = "bench"
+
+# a lane's stages loading without an operand, caught by the stage check of the lane runs
+[[fault]]
+name = "lane_stage_without_operand"
+patch = "tests/faults/lane_stage_without_operand.patch"
+command = "make -f tests/lanes.mk test-lanes-4"
+says = "loaded without an operand"
+
+# a working-queue read-data gate open outside reads, caught by the read-data check
+[[fault]]
+name = "queue_read_data_gate_open"
+patch = "tests/faults/queue_read_data_gate_open.patch"
+command = "make -f tests/lanes.mk test-lanes-4"
+says = "read data loaded with no read returning"
+
+# result words clocked on the falling edge, caught by the gated-edge check
+[[fault]]
+name = "apply_words_clock_inverted"
+patch = "tests/faults/apply_words_clock_inverted.patch"
+command = "make -f tests/lanes.mk test-lanes-4"
+says = "rose off a rising edge"
+
+# a row-group bit of apply stuck, seen only at two lanes
+[[fault]]
+name = "apply_group_bit_stuck"
+patch = "tests/faults/apply_group_bit_stuck.patch"
+command = "make -f tests/lanes.mk test-lanes-2"
+says = "BENCH FAIL"
