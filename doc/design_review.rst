@@ -316,6 +316,126 @@ finding did not hold, it says what was measured instead. Trials t8 to t10 are in
      - Text corrected.
      - none needed
 
+Review of the core inset
+========================
+
+Release 1.2 moves the core one row inside the die at the north and south edges
+(core y 0.27 to 125.28 um, 463 rows) and keeps the die, ports, pins and supply
+contract. The change to the floorplan script was reviewed before the first layout
+run, from the requirements, this specification, the integration notes, the script
+and the floorplan DEF, by working the edge cases of the new strip with numbers. E1
+to E4 are the faults it showed and E5 to E14 the cases that held. The checks named
+in the last column run in ``make checks`` or at the floorplan, and the sign-off
+items in the sign-off run of release 1.2 (record ``runs/core_inset.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The core's first row came out unflipped, so every rail swapped its net
+       against 1.0 and 1.1 (VSS at y 0.27 and VDD at 0.54), also at the rail ends
+       on the west and east edges, where 1.0 offered them as supply pins.
+     - medium
+     - The floorplan flips every row after the core is made, so each rail keeps
+       the net that it had at the same height in 1.1 (VDD at 0.27, VSS at 125.28).
+     - row orientations of the floorplan DEF against the 1.1 DEF
+   * - E2
+     - The integration notes, the specification and the pending list still said
+       that the die equals the core and that an abutting block must share the
+       edge rails.
+     - medium
+     - Rewritten for the strip (integration notes, Outline and pins and Moving
+       from 1.1 to 1.2; specification, floorplan section). The pending row goes
+       with the strict outline check passing.
+     - ``make check-outline-strict``
+   * - E3
+     - The floorplan check that keeps north and south pins clear of the grid's
+       stacks tested pins against pads grown by their spacing, which can no
+       longer meet a pin across the 0.27 um strip, so a pin moved under a stack
+       passed.
+     - low
+     - The check now holds pin centres out of a band along the edge around every
+       stack within a row of the die edge, the pad widened by its spacing and one
+       track. It fails on a pin moved under the stack at x 12.5 um.
+     - floorplan check (``make check-floorplan``)
+   * - E4
+     - The pin table comes from the 1.1 DEF, which the head no longer builds.
+     - low
+     - The table is committed with its generator and names the commit and
+       command of the DEF it came from; the head reads it as a fixed input.
+     - ``make check-pins``
+   * - E5
+     - Rows, taps and endcaps at the new edges: 463 rows from y 0.27 to 125.01,
+       two endcaps a row piece, the first row with the 11 cells of 1.0's first row.
+     - none
+     - Held.
+     - floorplan stage
+   * - E6
+     - Shapes past the die: none on any layer at the floorplan (1.0 had up to
+       40 nm on M9); cells' base layers stay above y 0.237 and below 125.313.
+     - none
+     - Held.
+     - ``make check-outline-strict``
+   * - E7
+     - Straps and feed: 33 M9 straps a net from y 0 to 125.55 um, supply pins
+       equal to 1.1's, and the feed-point list generated from the new DEF equal to
+       1.0's (66 a net at y 0.5 and 125.05).
+     - none
+     - Held.
+     - ``make check-supply-pins``, sign-off ``ir``
+   * - E8
+     - Stacks on the first and last rails: 15 on the south rail and 30 on the north
+       rail, as on 1.0's edge rails, now inside the die. The grid drops the same
+       110 stacks at the store's M4 pins, 0.288 um higher.
+     - none
+     - Held.
+     - sign-off ``power_grid``
+   * - E9
+     - Macros on the core edge: the store and the south queue pair stand 18 nm
+       above it (their pins on the M4 tracks), the north pair 32 nm below the core
+       top; halos reach into the strip and only cut rows.
+     - none
+     - Held.
+     - floorplan check
+   * - E10
+     - Signal pins: all 1,670 keep layer, shape, status and place of 1.1, each M5
+       pin at least 119 nm from the grid's M5 along the edge, and the pass-through
+       pins at least 1.35 um from a stack.
+     - none
+     - Held.
+     - ``make check-pins``, floorplan check
+   * - E11
+     - Fences: both pass-through fences inside the core with 528 flops each.
+     - none
+     - Held.
+     - floorplan check
+   * - E12
+     - Utilisation: 54.2% at the floorplan (1.0: 53.9%); the north row loses
+       111 um2 of rows, which with 1.0's cells gives 54.2% placed and 56.2% final
+       there, under the 60% bound.
+     - none
+     - Held.
+     - floorplan check, ``make report-region-density``
+   * - E13
+     - Clock and scan: ``core_clk`` keeps its place in the 4 um gap between the
+       store pairs, and the scan pins are unchanged.
+     - none
+     - Held.
+     - floorplan check, sign-off ``clocks``
+   * - E14
+     - The strip holds no rows, so no cell, fill or tap can stand there; M2 to M7
+       may route through it, inside the die. The deck's density windows are 20 um,
+       so the empty strip alone gives it nothing to flag.
+     - none
+     - Held; the deck's draws over the edge windows are in the run record.
+     - sign-off ``routing``, ``drc``
+
 Shown on the layout
 ===================
 

@@ -12,17 +12,14 @@ routed DEF, and the abstract LEF carries the same pin shapes.
 Hand-off views
 ==============
 
-The current release is 1.1. It is the layout of release 1.0 after a metal-only ECO
-that ends the M9 supply straps on the die edges and leaves only those straps in the
-supply pins, with timing models that carry the block's derates. Cells, places and
-every wire and via from M1 to M8 are those of 1.0 (see Moving from 1.0 to 1.1).
+The current release is 1.2. Its layout comes from the flow with the core one row
+inside the die at the north and south edges (see Outline and pins), and the flow writes
+every view of the package itself. The die, the ports, the signal pins and the supply
+contract are those of 1.1 (see Moving from 1.1 to 1.2).
 
-``make handoff-eco`` builds the package of release 1.1 in ``build/handoff_1.1/``
-from the ECO's database (``build/metal_eco/``), its views and the power runs of the
-testbench, and ``make handoff`` builds the package of release 1.0 in
-``build/handoff/`` from the final database of the flow. ``make signoff`` ends by
-building both, after the flow, the ECO, both sign-off runs and our own checks. The
-corners are SS, TT and FF. The table lists the files of 1.1.
+``make handoff`` builds the package in ``build/handoff/`` from the final database, its
+views and the power runs of the testbench, and ``make signoff`` ends with it, after the
+flow, the sign-off run and our own checks. The corners are SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +32,8 @@ corners are SS, TT and FF. The table lists the files of 1.1.
        included (the SRAM macros are black boxes, because the kit has no layout of
        them)
    * - ``bjp.lef``
-     - abstract, CLASS BLOCK, with pins and blockages, written from the ECO's database,
-       with each layer's blockage cut back to the die and to that layer's own shapes
+     - abstract, CLASS BLOCK, with ``SIZE`` equal to the die, the pins, and one blockage a
+       layer over the die
    * - ``bjp.v``
      - final netlist with the scan chains stitched (functional cells, without fill
        and taps)
@@ -73,20 +70,20 @@ Outline and pins
 ================
 
 The block is 200.934 um wide (west to east) and 125.55 um tall, which is 465 rows of
-0.27 um by 3,721 sites of 0.054 um, and the die equals the core. The outline was
-fixed at RTL freeze. Signals route on M1 to M7 only, and the supply pins are the M9
-straps (see Supply). The LEF blocks M1 to M9 over the whole die.
+0.27 um by 3,721 sites of 0.054 um. The outline was fixed at RTL freeze. The core is one
+row smaller at the north and south edges: its 463 rows run from y 0.27 to 125.28 um,
+and its west and east edges are those of the die. Every shape, pin and blockage of the
+block lies inside the die. Signals route on M1 to M7 only, the supply pins are the M9
+straps (see Supply), and the LEF blocks M1 to M9 over the whole die.
 
-Because the die equals the core, the supply rails of the first and last rows lie on
-the south and north edges, centred on them, as do the via stacks that join the M9
-straps to those rails (30 on the north edge and 15 on the south edge, where no macro
-stands under the strap end). These shapes reach past the edge by 9 nm on M1 and M2
-and by up to 40 nm from M3 to M9 (the M9 landing of the top via), and the kit cells
-of those rows reach up to 33 nm past it on the base layers. The LEF's blockages follow them, layer by layer, and no signal shape and no
-pin lies outside the die. A block that abuts our north or south edge must therefore
-carry the same rail net on the shared edge (VSS on the south edge, VDD on the north
-edge) and keep its own M3 to M9 wiring clear of a 40 nm strip beyond our edge, as it
-would between two of its own rows.
+The strips of 0.27 um along the north and south edges hold no row, cell, fill or tap.
+Only the M9 straps cross them, with the signal pins on M5 and their wires. The rails
+nearest those edges are VDD at y 0.27 um and VSS at 125.28 um, and no rail or via stack
+reaches the edge. A block that abuts our north or south edge therefore shares no rail
+net with us and may carry any net on its own edge row. It keeps to its own side of the
+edge and to the usual spacing from our pins and M9 straps, which end on the edge. On the
+west and east edges the row rails end on the die edge, as in 1.0 and 1.1, with VDD and
+VSS alternating from VDD at y 0.27 um; these ends are not pins.
 
 The signal pins sit on M5 on the north and south edges (24 nm wide, 84 nm deep) and
 on M4 and M6 on the west and east edges. The table gives pin centres, x along the
@@ -238,9 +235,9 @@ strap on its centre line, 0.5 um inside the edge (66 a net). They are generated 
 by ``scripts/power_sources.py`` into ``signoff/power_sources.toml``. No bump or pad
 is assumed over the block, so the specification's 3% static drop per rail is the
 block's own share, measured from its edges, with 3 mW for each SRAM macro. The
-tile's drop up to our strap ends adds to it. Sign-off reads 1.53% (10.7 mV) on VDD and 1.57%
-(11.0 mV) on VSS, both at the north pair of the working queue (run record
-``runs/signoff_run.rst``).
+tile's drop up to our strap ends adds to it. Sign-off reads 1.55% (10.9 mV) on VDD and 1.59%
+(11.1 mV) on VSS, both at the south pair of the working queue (run record
+``runs/core_inset.rst``).
 
 The working-queue macros have their read and write clocks gated, each through its
 own gate beside the macro, so a macro sees a clock edge only in a cycle in which it
@@ -267,11 +264,11 @@ clock pins of the registers and macros, and the tile's tree must allow for them.
      - at the SRAM clock pins, SS
    * - ``core_clk``
      - 1.176 ns
-     - 340.9 to 362.1 ps (skew 21.3 ps)
-     - 337.1 to 349.9 ps (inverse store), 357.2 to 362.0 ps (working queue)
+     - 297.5 to 318.0 ps (skew 20.5 ps)
+     - 292.0 to 307.1 ps (inverse store), 286.8 to 331.4 ps (working queue)
    * - ``reg_clk``
      - 5.0 ns
-     - 129.6 to 130.3 ps (skew 0.7 ps)
+     - 99.4 to 102.7 ps (skew 3.2 ps)
      - none
 
 The clock uncertainty is 35 ps for setup and 8 ps for hold. Both resets are active
@@ -407,7 +404,7 @@ pass-through flops and the clock buffers that drive only them, and they leave th
 macros aside.
 
 The figures below are those of the hand-off's power report (``power.txt``) of
-release 1.0 (run record ``runs/handoff.rst``).
+release 1.2 (run record ``runs/handoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -418,48 +415,48 @@ release 1.0 (run record ``runs/handoff.rst``).
      - quarter rate
      - full load
    * - internal
-     - 11.527
-     - 13.558
-     - 19.331
+     - 11.148
+     - 13.170
+     - 18.920
    * - switching
-     - 1.021
-     - 2.501
-     - 6.680
+     - 0.935
+     - 2.454
+     - 6.748
    * - leakage
-     - 1.046
-     - 1.044
-     - 1.044
+     - 1.045
+     - 1.043
+     - 1.042
    * - clock tree
-     - 1.260
-     - 1.724
-     - 3.099
+     - 0.885
+     - 1.332
+     - 2.659
    * - registers
      - 0.313
-     - 1.562
-     - 5.054
+     - 1.573
+     - 5.101
    * - logic
-     - 0.229
-     - 1.581
-     - 5.330
+     - 0.228
+     - 1.616
+     - 5.470
    * - macros (estimate, Liberty only)
      - 10.181
      - 10.626
      - 11.961
    * - pass-through flops and their clock buffers, apart
-     - 1.611
-     - 1.611
-     - 1.611
+     - 1.520
+     - 1.520
+     - 1.520
    * - whole block
-     - 13.593
-     - 17.103
-     - 27.054
+     - 13.127
+     - 16.667
+     - 26.710
    * - counted in the ratios
-     - 1.802
-     - 4.867
-     - 13.482
+     - 1.426
+     - 4.522
+     - 13.229
    * - ratio to full load (at most 15% idle, 40% quarter rate)
-     - 13.4%
-     - 36.1%
+     - 10.8%
+     - 34.2%
      -
 
 The internal, switching and leakage rows are of the whole block. The drop analysis
@@ -471,6 +468,20 @@ timing path that starts or ends at a macro, at every corner (these are timed wit
 10% derate in place of 5%). Every port is registered beside its pin, so no port arc
 of the Liberty models passes through a macro.
 
+
+Moving from 1.1 to 1.2
+======================
+
+A tile that has placed 1.1 keeps its placement and its routes to the block. The die,
+the ports, every signal pin (name, layer, shape and place, and so their order), the 66
+supply pins and the supply contract are those of 1.1; ``make check-pins`` holds the DEF
+and LEF to a table generated from the 1.1 DEF. The block is laid out again inside them,
+so the tile takes new files: the GDS, the LEF (whose blockages now lie on the die), the
+netlist, the timing models and the parasitics, and the constraints of the package,
+whose port delays are written against this layout's reference registers. The RTL and
+the committed constraints are unchanged. The first and last rows' rails and stacks no
+longer meet the north and south edges, so the rule of 1.1 that an abutting block must
+carry our rail net on a shared edge no longer applies.
 
 Moving from 1.0 to 1.1
 ======================
@@ -501,12 +512,9 @@ Open items
 The open items of the release are listed in the README and in the run record. The
 points below concern integration.
 
-* The hold margin at the input ports is thin and rests on the ``BUFx2_ASAP7_75t_R``
-  driver of the constraints. With it sign-off reads +5.1 ps at FF (a pass-through
-  input). The sessions that write the Liberty models time without the port driver
-  and read worst hold slacks of +16.4 ps at SS, +9.7 ps at TT and +0.6 ps at FF.
-  A tile driver faster than that buffer must be timed with the models.
-* The supply rails of the first and last rows, the via stacks on them and the kit
-  cells of those rows reach up to 40 nm past the north and south edges, because the
-  die equals the core (see Outline and pins). A metal-only change cannot move them,
-  and a die margin of at least 0.04 um at both edges, a new outline, would.
+* The hold margin at the input ports rests on the ``BUFx2_ASAP7_75t_R`` driver of the
+  constraints. With it sign-off reads +12.0 ps at FF (``csr_tag[20]``; 1.0 read +5.1 ps).
+  The sessions that write the Liberty models time without the port driver and read
+  worst hold slacks of +24.1 ps at SS, +11.3 ps at TT and +2.5 ps at FF (1.0: +16.4,
+  +9.7 and +0.6 ps). A tile driver faster than that buffer must be timed with the
+  models.

@@ -864,8 +864,12 @@ The figures below are those of commit ``cfc3923``.
    * - width, 1.6 x height on the 0.054 um site grid
      - 200.93 um
 
-The die equals the core. The inverse-store macros are 84 um tall, so the north
-row keeps 41.5 um for the lanes and apply.
+The core is one row smaller than the die at the north and south edges (463 rows,
+y 0.27 to 125.28 um, 25,119 um2), so that the rails of its first and last rows, the via
+stacks on them and the cells' shapes over those rows stay inside the die. The strips
+of 0.27 um that this leaves hold no rows. The west and east edges of the core are those
+of the die. The inverse-store macros are 84 um tall, so the north row keeps 41 um for
+the lanes and apply.
 
 Placement
 ---------
@@ -874,10 +878,10 @@ Placement
 
      north:  CSR pins (x 0-86)              residual and result pins (x 114-201)
    +------------------------------------------------------------------------+
-   | queue 0, 1   | CSR input registers, lanes, apply, x and result buffers  |  y 84-125.5
-   | (y 97-125.5) |                                                          |
+   | queue 0, 1   | CSR input registers, lanes, apply, x and result buffers  |  y 84-125.3
+   | (y 97-125.3) |                                                          |
    |--------------+-------------------------------------------+-------------|
-   | extractor,   | inverse store, y 0-84                     | inverter,   |
+   | extractor,   | inverse store, y 0.3-84.3                 | inverter,   |
    | sequencer    | [M0 | channel | M1]  [M2 | channel | M3]  | reciprocal, |
    |              |      pair 0                pair 1         | transpose,  |
    |--------------| pass-through on M6 over the macros        | store       |
@@ -885,18 +889,19 @@ Placement
    | register     |                                           | pass        |
    | port, CDC    |                                           | stage 2     |
    | queue 2, 3   |                                           |             |
-   | (y 0-28)     |                                           |             |
+   | (y 0.3-28.3) |                                           |             |
    +------------------------------------------------------------------------+
     south: register port, scan, clocks and resets
 
-The inverse store stands flush with the south edge in the middle of the block. Its
+The inverse store stands on the core's south edge in the middle of the block,
+18 nm above it, where its pins meet the M4 tracks. Its
 macros are 84 um tall, two thirds of the height, and block M1 to M4 only. All
 their signal pins lie on one long edge on M4, so they stand upright and are never
 turned. Each pair's two macros face one shared 15 um pin channel, the west macro
 in MY (pins facing east) and the east macro in R0 (pins facing west). The
 working-queue macros stand in the west column beside the field as two facing
-pairs, macros 2 and 3 flush with the south edge and macros 0 and 1 flush with the
-north edge, each pair around its own 6 um pin channel. A queue macro draws more
+pairs, macros 2 and 3 on the core's south edge and macros 0 and 1 on its north edge
+(within one M4 track), each pair around its own 6 um pin channel. A queue macro draws more
 current per area than any other part of the block (3.6 mW, about 5.1 mA, at full
 load with its clocks gated, its own power and the 3 mW for IR analysis, in
 8.4 x 28 um), and the grid is fed only at the die edges, so each pair stands at an
@@ -934,36 +939,36 @@ tree, hold buffers and repair add 7 to 16 points.
      - placed
      - final
    * - north row
-     - x 0-200.9, y 84-125.5
-     - lanes, apply, stream port registers, queue macros 0 and 1 (468 um2, flush with the north edge at the west end)
-     - 7,421
-     - 3,962
-     - 53.4%
-     - 55.4%
+     - x 0-200.9, y 84.3-125.3
+     - lanes, apply, stream port registers, queue macros 0 and 1 (468 um2, on the north core edge at the west end)
+     - 7,310
+     - 3,868
+     - 52.9%
+     - 55.2%
    * - macro field
-     - x 50.0-150.9, y 0-84
+     - x 50.0-150.9, y 0.3-84.3
      - inverse store, two 15 um pin channels
      - 1,837
-     - 1,066
-     - 58.0%
-     - 61.9%
+     - 1,065
+     - 57.9%
+     - 61.3%
    * - west column
-     - x 0-50.0, y 0-84
-     - extractor, queue macros 2 and 3 (468 um2, flush with the south edge), pass stage 1, register port, crossing, sequencer
-     - 3,278
-     - 1,421
-     - 43.3%
-     - 46.4%
+     - x 0-50.0, y 0.3-84.3
+     - extractor, queue macros 2 and 3 (468 um2, on the south core edge), pass stage 1, register port, crossing, sequencer
+     - 3,279
+     - 1,451
+     - 44.2%
+     - 47.5%
    * - east column
-     - x 150.9-200.9, y 0-84
+     - x 150.9-200.9, y 0.3-84.3
      - inverter, reciprocal, transpose buffer, store control, pass stage 2
      - 4,033
-     - 1,284
-     - 31.8%
-     - 31.3%
+     - 1,353
+     - 33.5%
+     - 33.2%
 
-The figures are those of the layout of release 1.0 (the clean sign-off run of
-commit ``3ed1633``, netlist sha256 ``ad5cc153``), measured by
+The figures are those of the layout of release 1.2 (the clean sign-off run of
+commit ``1aca527``), measured by
 ``scripts/region_density.py`` (``make report-region-density``). The macro field's
 density is that of its two pin channels, where the store's address and data
 registers sit beside the macros. The 4 um gap between the pairs is all halo and

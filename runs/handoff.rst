@@ -182,3 +182,40 @@ Manifest excerpt::
 
 The one file that differed is the figures that the run's own ``--record`` wrote, and
 it is committed with the run's records.
+
+Package of release 1.2
+======================
+
+The clean ``make signoff`` of commit ``1aca527`` built the package in ``build/handoff/``
+from an empty ``build/``, with the flow's own views (late and early models, abstract on
+the die). The run took 71 minutes and ended with exit 0. The package has 21 files. All
+six constraint files stood alone and timed as the constraints they were written from. The
+first development build of this release failed that check on ``bjp_shift_FF.sdc``: the sum
+of slacks over 26,457 endpoints came out 0.066 ps apart between the two sessions, with
+every worst slack and TNS equal, which is the timer's single-precision rounding of each
+slack. The check now allows 0.001 ps an endpoint on the sums and keeps every other figure
+exact. The power report's own check, that its groups add up to the timer's total, failed
+the same way in the quarter-rate run (1.03e-5 of the total against 1e-5 allowed) and now
+allows 1e-4.
+
+``liberty_check.txt``, the model pairs read ``-max`` and ``-min`` with no derate against
+the flat timing of the routed database::
+
+    SS, model as written: largest difference +0.797 ps, clock-to-output late of pass_out_data[81] (model 595.704, flat 594.907)
+    TT, model as written: largest difference +0.520 ps, clock-to-output late of pass_out_sideband[2] (model 328.801, flat 328.281)
+    FF, model as written: largest difference +0.571 ps, hold of csr_tag[2] (model 127.640, flat 127.069)
+    Arcs on one side only, beyond the waived holds: none
+    PASS: every arc of the model as written within 1 ps of the flat timing
+
+``power.txt`` gives 13.127, 16.667 and 26.710 mW for the whole block at idle, quarter rate
+and full load, and ratios of 10.8% and 34.2%. Manifest excerpt::
+
+    # commit 1aca5278e6a40a2544173adad19e301b10e3416d (2026-12-24 08:02:42 +0000 ...)
+    # the working tree differed from that commit in 1 files when the package was made:
+    #   M runs/signoff.csv
+    1ba4b327e511152eef4ad75c41211ded36e44dd6eed29afd3bd0c27d81af32a1  bjp.gds
+    491f7bf3f11e8e3b08b40d7256ea4b78852fa74fa10c0551b94fd94b6d62b42d  bjp.lef
+    3458c33bbc2d0beea9f0b741624bff28005d5d2a2dd558c2a8500941dbf46ed0  bjp.v
+    c8e68792595384f0d7378f4de46ce2075cba21d60d1e36d0ed35766054bdd4fe  bjp_SS_late.lib
+
+The changed file is the record of the run's own figures, which ``--record`` writes.

@@ -1,6 +1,10 @@
 Metal-only ECO of release 1.1
 =============================
 
+This is the record of release 1.1, built at commit ``1c0852f``. Release 1.2 replaced the
+ECO by a new floorplan (``runs/core_inset.rst``), and the ECO's files named here exist only
+at that commit and before.
+
 Release 1.0 left three faults in its hand-off views. The M9 supply straps reached
 past the north and south edges (VDD from y -0.009 to 125.590 um, VSS from -0.040 to
 125.559 um), the supply pins of the DEF and LEF held 18 nm squares on M1 and M2 at

@@ -190,3 +190,30 @@ the utilisation counts cells, taps and macros over the core.
      - 800 tracks
      - 0 judged markers
      - SIGNOFF PASS with the release bars, 31 checks, record 28 of 28
+   * - core inset, first layout (``core_inset.rst``)
+     - ``32a763d``
+     - GDS, views, whole sign-off run of the development build
+     - +53.0 ps
+     - 0
+     - +10.3 ps
+     - 632 tracks
+     - 0 judged markers
+     - 7,935 um2, 58.2%; SIGNOFF PASS (29); hand-off checks failed twice on single-precision sums, fixed in ``67089d7``
+   * - clean ``make signoff`` of 1.2 (``core_inset.rst``)
+     - ``1aca527``
+     - GDS, views, whole sign-off run, own checks, hand-off package
+     - +53.0 ps
+     - 0
+     - +10.3 ps
+     - 632 tracks
+     - 0 judged markers
+     - 7,935 um2, 58.2%; SIGNOFF PASS (29); own checks with the strict outline passed; 71 minutes
+   * - release run of 1.2 (``core_inset.rst``)
+     - ``1aca527``
+     - ``signoff run signoff/bjp.toml --release``
+     - +53.0 ps
+     - 0
+     - +10.3 ps
+     - 632 tracks
+     - 0 judged markers
+     - SIGNOFF PASS with the release bars, 30 checks, record 28 of 28; 50 minutes

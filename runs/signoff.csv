@@ -12,19 +12,19 @@ bjp,bench_quarter_from_ns,23445
 bjp,bench_quarter_full_load_block_cycles,1108
 bjp,bench_quarter_to_ns,54718
 bjp,bench_setup_block_cycles,1108
-bjp,cell_area_um2,7904.61
-bjp,core_area_um2,25227.3
+bjp,cell_area_um2,7935.31
+bjp,core_area_um2,25118.8
 bjp,die_area_um2,25227.3
 bjp,excepted_endpoints,314
 bjp,exceptions,16
-bjp,hold_slack_ns,0.00514
+bjp,hold_slack_ns,0.010251
 bjp,max_delays_ns,11.176
 bjp,period_ns,1.176
-bjp,power_mw,50.9591
-bjp,setup_slack_ns,0.075769
+bjp,power_mw,50.6247
+bjp,setup_slack_ns,0.053021
 bjp,synth_cells,42460
 bjp,timed_endpoints,53386
-bjp,wire_length_um,580701
+bjp,wire_length_um,585930
 bjp-eco,apply_cycles_times_lanes,64
 bjp-eco,bench_apply_block_cycles,16
 bjp-eco,bench_idle_from_ns,2049

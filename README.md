@@ -16,84 +16,125 @@ keeps the review table. The run records are in [runs/](runs/).
 
 ## Targets and results
 
-All figures come from one `make signoff` on a clean checkout of commit `1c0852f`: the flow
-to GDS and the metal-only ECO of release 1.1, the whole sign-off run of each release, which
-both ended **SIGNOFF PASS**, and the project's own checks on the same final netlist (records
-[runs/metal_eco.rst](runs/metal_eco.rst) and [runs/signoff_run.rst](runs/signoff_run.rst),
-figures in [runs/signoff.csv](runs/signoff.csv)). The ECO changes no cell and no wire below
-M9, so both releases read the same figures but for the static drop. The SRAM macros have only typical timing and
-power views, so every figure that touches them is an estimate.
+All figures come from one `make signoff` on a clean checkout of commit `1aca527` (release
+1.2): the flow to GDS and the hand-off views, the whole sign-off run, which ended **SIGNOFF
+PASS** (29 checks), the project's own checks on the same final netlist and the hand-off
+package (71 minutes, exit 0). `signoff run signoff/bjp.toml --release` on that layout then
+ended **SIGNOFF PASS** with the release bars, 30 checks (records [runs/core_inset.rst](runs/core_inset.rst),
+[runs/handoff.rst](runs/handoff.rst) and [runs/runs.rst](runs/runs.rst), figures in
+[runs/signoff.csv](runs/signoff.csv)). The SRAM macros have only typical timing and power
+views, so every figure that touches them is an estimate. Release 1.0's figure stands beside
+each where it differs.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns), 35 ps uncertainty | +75.8 ps worst slack, both modes | met |
-| hold at FF | 8 ps uncertainty, 0 ps external minimum delay | +5.1 ps worst slack, both modes | met |
+| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns), 35 ps uncertainty | +53.0 ps worst slack, both modes (1.0: +75.8 ps) | met |
+| hold at FF | 8 ps uncertainty, 0 ps external minimum delay | +10.3 ps worst slack, both modes; +12.0 ps at an input port (1.0: +5.1 ps) | met |
 | register clock | 200 MHz, asynchronous | met in both modes | met |
-| slew, capacitance | 320 ps, Liberty limits | 0 pins over at every corner (worst 281 ps at SS) | met |
-| port budgets, drive and load | as the locked limits give them | sdc, constrained and clocks checks pass; port skew 10.6 ps of 58.8 | met |
-| static IR drop | at most 3% per rail, 3 mW per SRAM, fed at the strap ends | 1.0: 1.53% VDD (10.7 mV), 1.57% VSS (11.0 mV); 1.1: 1.52%, 1.57% | met |
-| DRC | the kit's deck | 0 judged markers on every draw; on 1.1, 14 draws judged 218 of 273 windows, 30 of the 42 on the changed edges | met where judged |
+| slew, capacitance | 320 ps, Liberty limits | 0 pins over at every corner | met |
+| port budgets, drive and load | as the locked limits give them | sdc, constrained and clocks checks pass; port skew 15.3 ps | met |
+| static IR drop | at most 3% per rail, 3 mW per SRAM, fed at the strap ends | 1.55% VDD (10.9 mV), 1.59% VSS (11.1 mV) (1.0: 1.53%, 1.57%) | met |
+| DRC | the kit's deck | 0 judged markers on each of 13 draws, which judged 220 of 273 windows, 32 of the 42 along the north and south edges ([runs/core_inset.rst](runs/core_inset.rst)) | met where judged |
 | routing, grid, LVS | no marker, every supply pin connected | pass | met |
 | scan | 8 chains, shift at 100 MHz | 8 chains of 1,548 flops, shift simulated through each | met |
-| apply throughput | 64/lanes cycles per 8x8 block | 16 cycles at 4 lanes | met |
+| apply throughput | 64/lanes cycles per 8x8 block | 16 cycles at 4 lanes (32 at 2 lanes, 8 at 8 lanes in the lane runs) | met |
 | inversion | at most 400 cycles per 8x8 block at four lanes | 326 cycles | met |
-| size | about 50,000 cells | 42,460 synthesized, 52,084 placed without fill and taps | met |
-| outline | frozen at 465 rows by 3,721 sites (25,228 um2) | 200.934 x 125.55 um, 54.4% at the floorplan, 57.8% final | met |
+| size | about 50,000 cells | 42,460 synthesized, 52,375 placed without fill and taps | met |
+| outline | frozen at 465 rows by 3,721 sites (25,228 um2) | die 200.934 x 125.55 um, core 463 rows inside it; 54.7% at the floorplan, 58.2% final | met |
 | SLVT share | at most 35% of cells | 0.0% | met |
-| idle power | at most 15% of full load | 1.803 mW, 13.3% of 13.587 mW | met |
-| quarter-rate power | at most 40% of full load | 4.894 mW, 36.0% | met |
-| equivalence, crossings, gate-level simulation, coverage, mutants | pass | pass; 100% lines, 99.5% branches, 30 of 30 mutants | met |
-| 1.1 supply pins and outline (own checks) | every shape, pin and blockage inside the die; pins exactly the contract's straps | pins: 33 M9 straps per net in DEF and LEF; no signal shape, pin or strap wire outside; row-edge rails, their 45 via stacks and edge-row cells reach up to 40 nm past the north and south edges | pins met; outline open at the row edges |
-| 1.1 timing models | every arc as routed timing, within about 1 ps | within 0.8 ps at SS, TT and FF, read as a late and early pair with no further derate | met |
-| 1.1 frozen layout | only M9 and the supply pins change | 24 of 24 items; 0 cells added, removed, resized or moved; 2 nets rerouted (VDD, VSS) | met |
+| idle power | at most 15% of full load | 1.434 mW, 10.7% of 13.345 mW (1.0: 13.3%) | met |
+| quarter-rate power | at most 40% of full load | 4.557 mW, 34.1% (1.0: 36.0%) | met |
+| equivalence, crossings, gate-level simulation, coverage, mutants, faults | pass | pass; 100% lines, 99.5% branches, 30 of 30 mutants of this run's draw, 6 of 6 planted faults caught | met |
+| views inside the die (own check) | every shape, pin and blockage inside the die | DEF, LEF and GDS: no shape outside, strict | met |
+| supply pins (own check) | exactly the contract's straps | 33 M9 straps per net in DEF and LEF, y 0 to 125.55 um | met |
+| pins as in 1.1 (own check) | die, ports, signal pins and order, supply pins | all 1,672 pins (1,736 shapes) equal to the table of the 1.1 DEF, in DEF and LEF | met |
+| timing models | every arc as routed timing, within about 1 ps | within 0.8 ps at SS, TT and FF, read as a late and early pair with no further derate | met |
 
-The floorplan above is of this layout: the inverse store flush with the south edge in the
+The floorplan above is of this layout: the inverse store on the core's south edge in the
 middle, the working queue split into a pair at the south edge and a pair at the north edge of
-the west column, and the pass-through flops fenced at the side edges. The drop map is
+the west column, and the pass-through flops fenced at the side edges. The core stands one row
+inside the die at the north and south edges. The drop map is
 [runs/drop_map.png](runs/drop_map.png).
 
 
 ## What is closed and what is open
 
-Both releases are signed off: each whole sign-off run passed, and the project's own checks
-passed. The one row of [signoff/pending](signoff/pending) is the project's own strict outline
-check of the 1.1 views, which stays open at the row edges (see Release 1.1). A queue
-macro's clock gate held open, which changes only power, now fails the testbench: the macro
-model judges every clock edge against its enable, and sign-off plants that fault
-(`tests/faults/queue_gate_open.patch`) and sees the bench fail on it. The static drop
-was closed at its cause. The queue's current reached it only along the M9 straps from the
-die edges, so the queue pairs now stand at opposite edges and no strap carries two macros'
-current, and the queue macros' read and write clocks are gated by their requests, since the
-macro model draws its clock-pin energy on every edge (8.0% to 1.5%). The slew misses came
-from wires sent round global-route overflow over the store field, where the stacks of the
-macro grid took a large share of M6: each store M4 supply pin now keeps one stack, which
-took the overflow from 5,286 to 800 tracks and left no slew miss after routing. The trials
-are in [runs/grid_trials.rst](runs/grid_trials.rst), and the review of the grid plan, with
-its cases and fixes, in [doc/design_review.rst](doc/design_review.rst).
+Release 1.2 is signed off: the whole sign-off run passed, the release run passed, and the
+project's own checks passed, the strict outline check of the views among them.
+[signoff/pending](signoff/pending) is empty. The setup loss against 1.0 (+53.0 against
++75.8 ps) is one port path, from `residual_valid` on the north edge through the apply unit's
+block-boundary logic to its ready register, whose data path came out 67 ps longer on the new
+placement; the lanes read +72.5 ps as before (see [runs/core_inset.rst](runs/core_inset.rst)).
+A queue macro's clock gate held open, which changes only power, fails the testbench, since the
+macro model judges every clock edge against its enable. The lane stages, the queue's read-data
+gates and every gated clock edge are held by checks bound into the RTL in the testbench runs at
+2, 4 and 8 lanes (`make test-lanes`, in CI), and sign-off plants six faults, each of which
+must be caught ([runs/mutants.rst](runs/mutants.rst)). The static drop was closed at its cause
+in release 1.0 ([runs/grid_trials.rst](runs/grid_trials.rst)): the queue pairs stand at opposite
+edges, so no strap carries two macros' current, and the queue macros' clocks are gated by their
+requests.
 
-The RTL is frozen except for the queue clock gates of commit `21c63d1`; the die and core are
-fixed at 200.934 x 125.55 um (465 rows by 3,721 sites).
+The RTL is frozen except for the queue clock gates of commit `21c63d1` and the lane-count
+define of commit `1aca527`, which changes nothing at four lanes; the die is fixed at
+200.934 x 125.55 um (465 rows by 3,721 sites), and the core is 463 rows inside it.
 
-Known weaknesses: hold at the fast corner is thin (+5.1 ps in sign-off; the flow keeps 8 ps
-on its own extraction, which reads about 7 ps more than sign-off), with 1,151 hold buffers,
-1,018 of them on input-port paths (1.1% of the cell area, under 0.1% of the power). The kit's
-DRC deck judges a draw of 55 of the 273 windows; on the 1.1 layout 14 draws judged 218, and 12
-of the 42 windows along the north and south edges, where the ECO changed the straps, were
-never drawn (listed in [runs/metal_eco.rst](runs/metal_eco.rst)). Equivalence is proved on a
-copy of the netlist in which every QN-only flop is turned to store its data as the RTL does,
-and the copy's fidelity rests on the cell functions and that script. The mutants of this run
-were all caught; the 13 survivors at seeds 1 to 3 change power, timing that the specification
-leaves free, or outputs that it leaves undefined, and none changes a defined value at a port
-([runs/mutants.rst](runs/mutants.rst)); two of them show only in builds with other lane
-counts, which the bench cannot build. The frozen-layout check of sign-off compares signal
-pins only and reported no change for the supply pins, which the ECO did change, so the own
-supply-pin check holds them. The rails, via stacks and edge-row cells that straddle the north
-and south edges are described under Release 1.1.
+Known weaknesses: hold at the fast corner is thin (+10.3 ps in sign-off), with 1,322 hold
+buffers. The kit's DRC deck judges a draw of 55 of the 273 windows; 13 draws on this layout judged
+220, and 10 of the 42 windows along the north and south edges were never drawn (over the
+store and north queue macros and the sparse south end of the east column), as on 1.1's layout
+([runs/core_inset.rst](runs/core_inset.rst)).
+Equivalence is proved on a copy of the netlist in which every QN-only flop is turned to store
+its data as the RTL does, and the copy's fidelity rests on the cell functions and that script.
+At seeds 1 to 3 the sign-off's mutant check still leaves 13 survivors, because it simulates a
+flattened netlist and sees only ports and macro pins; the lane runs catch five of them, and the
+other eight change power, timing that the specification leaves free, or outputs that it leaves
+undefined ([runs/mutants.rst](runs/mutants.rst)). Line 420 of the apply unit survives at every
+lane count, since its group index never exceeds the last group.
+
+## Release 1.2
+
+Release 1.2 moves the core one row inside the unchanged die at the north and south edges, so
+that every shape, pin and blockage of the block lies inside its die and no rail is shared
+across an edge, which the tile asked for. The rails of 1.1's first and last rows, the 45 via
+stacks on them and the kit cells of those rows reached up to 40 nm past the edges, and no
+metal-only change could move them. The die, ports, signal pins, supply contract, RTL,
+constraints and limits are unchanged, so the tile keeps its placement of the block and its
+routes to it. The flow now writes everything that 1.1 needed an ECO for: M9 straps from die
+edge to die edge, supply pins that are the straps alone, an abstract whose size is the die, and
+a late and early timing model per corner with the block's derates. The signal pins come from a
+table generated from the 1.1 DEF (`flow/pins.tsv`). The change was reviewed before its first
+run (cases E1 to E14 in [doc/design_review.rst](doc/design_review.rst)), which found that the
+rows had to be flipped to keep every rail's net.
+
+One `make signoff` on a clean checkout of commit `1aca527` ended **SIGNOFF PASS** (29 checks)
+with every own check passing and the package built, and `signoff run signoff/bjp.toml
+--release` on that layout ended **SIGNOFF PASS** with the release bars (30 checks passed,
+including the record check of all 28 figures against [runs/signoff.csv](runs/signoff.csv), 50
+minutes). The package comes from that clean run:
+
+| file in `build/handoff/` | made from |
+|---|---|
+| `bjp.gds` | the final DEF merged with the kit's cell layouts (`scripts/merge_gds.py`) |
+| `bjp.lef` | the final database, written in the slow corner's view session (`flow/handoff.tcl`), size and blockages on the die |
+| `bjp.v`, `scan_chains.txt` | the final netlist, and its chains traced and checked against the stitching log |
+| `bjp_SS_late.lib`, `bjp_SS_early.lib`, and the same for TT and FF | each corner's view session on the final database, with the block's derates put into the delay arcs (`scripts/handoff_models.py`) |
+| `bjp_SS.spef`, `bjp_TT.spef`, `bjp_FF.spef` | the same sessions' extraction of the routed database |
+| `bjp_func_*.sdc`, `bjp_shift_*.sdc` | the constraints as the timer read them, written out and re-read alone (`scripts/handoff_sdc.tcl`) |
+| `power.txt` | the idle, quarter-rate and workload runs' activity on the final netlist (`scripts/handoff_power.tcl`) |
+| `liberty_check.txt` | the model pairs, read as the tile reads them, against flat timing of the routed database, failing on any arc more than 1 ps apart (`scripts/handoff_liberty_check.py`) |
+| `manifest.txt` | checksums and the commit (`scripts/handoff_manifest.py`) |
+
+The integration notes say how the north and south edges now meet a neighbour and how the tile
+moves from 1.1 to 1.2 views ([doc/integration.rst](doc/integration.rst)).
 
 ## Release 1.1
 
 Release 1.1 is the layout of release 1.0 after a metal-only ECO, so a tile that has placed
-1.0 keeps its placement (record [runs/metal_eco.rst](runs/metal_eco.rst)). It mends three
+1.0 keeps its placement (record [runs/metal_eco.rst](runs/metal_eco.rst)). It rebuilds from
+its own commit: `git checkout 1c0852f && make signoff` builds 1.0, applies the ECO, signs off
+both and leaves the 1.1 package in `build/handoff_1.1/`. The ECO's files named below exist at
+that commit; the head builds release 1.2 alone. Its figures stay in
+[runs/signoff.csv](runs/signoff.csv) under the name `bjp-eco`. It mends three
 faults of the 1.0 hand-off views. The M9 supply straps reached up to 40 nm past the north and
 south edges, and now end on them. The supply pins of the DEF and LEF also held 18 nm squares
 on M1 and M2 at the row-rail ends, and are now the 66 contracted M9 straps alone. The timing
@@ -127,15 +168,14 @@ passed, including the record check of all 28 figures against
 | `liberty_check.txt` | the model pairs, read as the tile reads them, against flat timing of the ECO's database, failing on any arc more than 1 ps apart |
 | `manifest.txt` | checksums and the commit |
 
-What the ECO could not change: the die equals the core, so the supply rails of the first and
+What the ECO could not change (and release 1.2 does): the die equals the core, so the supply rails of the first and
 last rows are centred on the south and north edges, and so are the 45 via stacks that join
 the M9 straps to them and are those rails' only feed. They reach 9 nm (M1, M2) to 40 nm (the
 M9 landing of the top via) past the edges, and the edge rows' kit cells reach 33 nm past them
 on base layers. The own outline check allows exactly these two classes and counts them;
-`make check-outline-strict` fails on them and stands open in [signoff/pending](signoff/pending).
-Only a die margin of at least 0.04 um at both edges, a new outline, would bring them inside.
-The integration notes say how an abutting block must meet those edges, and how the tile moves
-from 1.0 to 1.1 views ([doc/integration.rst](doc/integration.rst)).
+`make check-outline-strict` failed on them and stood open in the pending list of that
+release. The integration notes say how the tile moves from 1.0 to 1.1 views
+([doc/integration.rst](doc/integration.rst)).
 
 ## Release 1.0
 
@@ -145,7 +185,8 @@ signoff/bjp.toml --release` on that layout ended **SIGNOFF PASS** with the relea
 checks passed, including the record check of all 28 figures against
 [runs/signoff.csv](runs/signoff.csv)), and a second `make signoff` from a clean checkout of
 `82b245b` gave the same final DEF and netlist, the same sign-off verdict and the same figures.
-The hand-off package comes from that second run (record [runs/handoff.rst](runs/handoff.rst)):
+It rebuilds with `git checkout 82b245b && make signoff`. The hand-off package comes from that
+second run (record [runs/handoff.rst](runs/handoff.rst)):
 
 | file in `build/handoff/` | made from |
 |---|---|
@@ -165,32 +206,30 @@ The integration notes for the tile are [doc/integration.rst](doc/integration.rst
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-check,
-the functional sign-off (lock, design, bench and mutants), the flow through global placement
-with its stops on unconstrained endpoints, unmatched constraints, illegal macros and open
-supply pins, equivalence of that netlist with the RTL, the early sign-off run on the placed
-DEF and the floorplan check.
+the functional sign-off (lock, design, bench and mutants), the testbench runs at 2, 4 and 8
+lanes with the clock-gating checks (`make test-lanes`), the flow through global placement with
+its stops on unconstrained endpoints, unmatched constraints, illegal macros and open supply
+pins, equivalence of that netlist with the RTL, the early sign-off run on the placed DEF and
+the floorplan check.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the timing views
-(`make backend`), applies the metal-only ECO of release 1.1 to a copy of the final database
-(`make metal_eco metal_eco_views`), writes the feed points of the drop analysis from each
-release's DEF (`make power-sources power-sources-eco`), runs the whole sign-off of release
-1.0 (`signoff/bjp.toml`) and then of release 1.1 (`signoff/bjp_eco.toml`) in both modes at
-the slow, typical and fast corners and records their figures in `runs/signoff.csv`. Beside
-them it runs the project's own checks (`make checks`): scan shift through every chain, the
-four-state check that no control output is unknown after reset, the idle and quarter-rate
-power ratios, the SLVT share, the utilisation, and the 1.1 views against the die and the
-supply contract (`make check-views`). It ends by building both hand-off packages (`make
-handoff` for 1.0, `make handoff-eco` for 1.1). Each step runs even when an earlier one fails,
-and the target fails if any did. The block is one flat level, so flat timing across a
-hierarchy does not apply. `make pictures` draws the floorplan and the drop map of `runs/`,
-`make report-region-density` the densities of the floorplan's regions, and
-`scripts/drc_windows.py` lists the windows that the deck's draws judged.
+(`make backend`), writes the feed points of the drop analysis from the final DEF (`make
+power-sources`), runs the whole sign-off (`signoff/bjp.toml`) in both modes at the slow,
+typical and fast corners and records its figures in `runs/signoff.csv`. Beside it it runs the
+project's own checks (`make checks`): scan shift through every chain, the four-state check
+that no control output is unknown after reset, the idle and quarter-rate power ratios, the
+SLVT share, the utilisation, and the views against the die, the supply contract and the 1.1
+pin table (`make check-views`). It ends by building the hand-off package (`make handoff`).
+Each step runs even when an earlier one fails, and the target fails if any did. The block is
+one flat level, so flat timing across a hierarchy does not apply. `make pictures` draws the
+floorplan and the drop map of `runs/`, `make report-region-density` the densities of the
+floorplan's regions, and `scripts/drc_windows.py` lists the windows that the deck's draws
+judged.
 
 The flow needs these installed tools:
 
-* `signoff`, the project's sign-off command, configured in `signoff/bjp.toml` (release 1.0)
-  and `signoff/bjp_eco.toml` (release 1.1), which share `signoff/bjp_common.toml` and the
-  locked limits in `signoff/bjp.limits.toml`,
+* `signoff`, the project's sign-off command, configured in `signoff/bjp.toml` with
+  `signoff/bjp_common.toml` and the locked limits in `signoff/bjp.limits.toml`,
 * the synthesis, layout, simulation and equivalence tools named in [tools/](tools/README.rst),
 * OpenROAD and OpenSTA (pictures, reports, power), KLayout with its Python module (GDS merge),
   Verilator, Python 3, and the ASAP7 platform of the OpenROAD flow scripts under `$FLOW_HOME`.
