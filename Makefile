@@ -7,6 +7,10 @@ BUILD ?= build
 export NUM_THREADS
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export VT_FLAVOURS ?= RVT LVT
+
+# The grade whose constraints the flow builds to: 1ghz (1,000 ps) or 850mhz (1,176 ps),
+# as constraints/bjp_grade.sdc sets them. The layout is closed at 1 GHz.
+export BJP_GRADE ?= 1ghz
 export MACROS = fakeram_256x128 fakeregfile_64x64
 
 # Rows and sites of the die, frozen at RTL freeze: 465 rows of 0.27 um and 3,721 sites of
@@ -39,7 +43,7 @@ include tests/lanes.mk
 
 # Pictures of the final layout: the floorplan with a small copy for the README, and the
 # power grid over the static drop that the sign-off run left in IR_DIR
-IR_DIR ?= $(BUILD)/signoff/bjp/ir
+IR_DIR ?= $(BUILD)/signoff/bjp_1ghz/ir
 
 .PHONY: pictures
 pictures: $(BUILD)/final/floorplan.png $(BUILD)/final/floorplan_small.png $(BUILD)/final/drop_map.png
@@ -53,18 +57,18 @@ $(BUILD)/final/floorplan.png: $(BUILD)/final/floorplan.tsv scripts/floorplan_pic
 $(BUILD)/final/floorplan_small.png: $(BUILD)/final/floorplan.tsv scripts/floorplan_picture.py
 	$(PYTHON_EXE) scripts/floorplan_picture.py $< --width 600 --out $@
 
-$(BUILD)/final/drop_map.png: $(BUILD)/final/bjp.odb $(wildcard $(IR_DIR)/*.voltage.csv) scripts/drop_map.py scripts/floorplan_picture.py signoff/bjp.limits.toml
-	$(PYTHON_EXE) scripts/drop_map.py --def $(BUILD)/final/bjp.def $(addprefix --lef ,$(LEF_FILES)) --ir-dir $(IR_DIR) --limits signoff/bjp.limits.toml --out $@
+$(BUILD)/final/drop_map.png: $(BUILD)/final/bjp.odb $(wildcard $(IR_DIR)/*.voltage.csv) scripts/drop_map.py scripts/floorplan_picture.py signoff/bjp_1ghz.limits.toml
+	$(PYTHON_EXE) scripts/drop_map.py --def $(BUILD)/final/bjp.def $(addprefix --lef ,$(LEF_FILES)) --ir-dir $(IR_DIR) --limits signoff/bjp_1ghz.limits.toml --out $@
 
 .PHONY: all synth floorplan scan_swap global_place scan_stitch place timing picture check-floorplan FORCE
 
 all: place timing picture
 
 # A stage reruns when the content of its inputs changes, not their dates: each stage has
-# a stamp that holds the inputs' hashes and is rewritten only when they differ.
+# a stamp that holds the inputs' hashes and the grade, and is rewritten only when they differ.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1) grade $(BJP_GRADE)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -121,10 +125,19 @@ FORCE:
 timing: $(BUILD)/timing/summary.txt
 picture: $(BUILD)/place/bjp.png
 
-$(BUILD)/timing/summary.txt: $(BUILD)/place/bjp.odb $(SDC_ALL) $(FLOW_COMMON) flow/report_timing.tcl
+$(BUILD)/timing/summary.txt: $(BUILD)/place/bjp.odb $(SDC_ALL) $(FLOW_COMMON) flow/report_timing.tcl flow/path_classes.tcl
 	@mkdir -p $(@D)
 	PREVIOUS=$< SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(call run_layout,flow/report_timing.tcl,$(@D)/report_timing.log)
 	@cat $@
+
+# the same report on the final database with its extracted parasitics and the built tree
+.PHONY: timing-final
+timing-final: $(BUILD)/timing_final/summary.txt
+
+$(BUILD)/timing_final/summary.txt: $(BUILD)/final/bjp.odb $(SDC_ALL) $(FLOW_COMMON) flow/report_timing.tcl flow/path_classes.tcl
+	@mkdir -p $(@D)
+	PREVIOUS=$< SPEF=$(BUILD)/final/bjp.spef SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(call run_layout,flow/report_timing.tcl,$(@D)/report_timing.log)
+	@cat $(@D)/classes.txt
 
 $(BUILD)/place/bjp.png: $(BUILD)/place/bjp.odb flow/picture.tcl flow/views.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/bjp.def PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -20 $(BUILD)/place/picture.log; exit 1; }
@@ -160,10 +173,10 @@ ci-flow: $(BUILD)/global_place/bjp.odb
 	CHECK_DEF=$(BUILD)/scan_swap/bjp.def CHECK_STAGE=start openroad -exit scripts/check_floorplan.tcl > $(BUILD)/global_place/check_start.log 2>&1 || { grep -h "FAIL\|Error" $(BUILD)/global_place/check_start.log; exit 1; }
 	@grep -h "^pass\|clean" $(BUILD)/global_place/check_start.log
 
-# CI on every landing: the model's self-check, the functional sign-off with mutants,
-# the testbench runs at 2, 4 and 8 lanes with the clock-gating checks, the flow through
-# global placement with its stops, equivalence of that netlist, the early sign-off run
-# on the placed DEF and the floorplan check
+# CI on every landing: the model's self-check, the functional sign-off of the 1 GHz grade
+# with mutants, the testbench runs at 2, 4 and 8 lanes with the clock-gating checks, the
+# flow through global placement at 1 GHz with its stops, equivalence of that netlist, the
+# early sign-off runs of both grades on the placed DEF and the floorplan check
 SIGNOFF_OUT = $(BUILD)/signoff
 
 .PHONY: ci model-check signoff-function signoff-early
@@ -172,11 +185,22 @@ ci: model-check signoff-function test-lanes ci-flow equiv signoff-early check-fl
 model-check:
 	python3 model/check_model.py
 
-signoff-function:
-	signoff run signoff/bjp.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/function
+signoff-function: check-design-grades
+	signoff run signoff/bjp_1ghz.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/function
 
 signoff-early: $(BUILD)/global_place/bjp.odb
-	signoff run signoff/bjp.toml --early $(BUILD)/global_place/bjp.def -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/early
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml --early $(BUILD)/global_place/bjp.def -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/early_$$config || status=1; \
+	done; exit $$status
+
+# The 1 GHz grade's design description is design.json with the 1 GHz core period,
+# generated and committed; CI fails when it is out of date.
+.PHONY: design-grades check-design-grades
+design-grades:
+	python3 scripts/grade_design.py design.json 1.0 design_1ghz.json
+
+check-design-grades:
+	python3 scripts/grade_design.py design.json 1.0 design_1ghz.json --check
 
 # Sign-off from a clean checkout: the flow to GDS and the hand-off views, the whole sign-off
 # run in both modes at every corner with the project's own checks beside it, then the
@@ -199,5 +223,10 @@ power-sources: $(BUILD)/final/bjp.odb
 checks-all:
 	$(MAKE) -k -j2 checks
 
+# Both grades judge the same layout, one whole run at a time, the 1 GHz grade first.
+SIGNOFF_CONFIGS = bjp_1ghz bjp
+
 signoff-run:
-	signoff run signoff/bjp.toml --record -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/bjp
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml --record -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/$$config || status=1; \
+	done; exit $$status

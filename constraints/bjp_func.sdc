@@ -1,7 +1,9 @@
-# Functional mode: core_clk at 850 MHz, reg_clk at 200 MHz, scan idle (ps, fF)
+# Functional mode: core_clk at the grade's period (1 GHz or 850 MHz), reg_clk at 200 MHz,
+# scan idle (ps, fF)
 
-set core_period 1176
-set reg_period 5000
+source [file join [file dirname [info script]] bjp_grade.sdc]
+set core_period $func_period
+set reg_period $func_reg_period
 source [file join [file dirname [info script]] bjp_common.sdc]
 
 # Scan is idle in functional mode.
@@ -14,26 +16,26 @@ set reg [at_mean_arrival reg_clk]
 
 # CSR, residual and result streams
 set stream_inputs [get_ports {csr_valid csr_value[*] csr_column[*] csr_tag[*] residual_valid residual_data[*] result_ready}]
-set_input_delay {*}$core -max 530 $stream_inputs
+set_input_delay {*}$core -max $stream_input_budget $stream_inputs
 set_input_delay {*}$core -min 0 $stream_inputs
 set stream_outputs [get_ports {csr_ready residual_ready result_valid result_data[*]}]
-set_output_delay {*}$core -max 470 $stream_outputs
+set_output_delay {*}$core -max $stream_output_budget $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
 # pass-through bus
 set pass_inputs [get_ports {pass_in_data[*] pass_in_sideband[*]}]
-set_input_delay {*}$core -max 645 $pass_inputs
+set_input_delay {*}$core -max $pass_budget $pass_inputs
 set_input_delay {*}$core -min 0 $pass_inputs
 set pass_outputs [get_ports {pass_out_data[*] pass_out_sideband[*]}]
-set_output_delay {*}$core -max 645 $pass_outputs
+set_output_delay {*}$core -max $pass_budget $pass_outputs
 set_output_delay {*}$core -min 0 $pass_outputs
 
 # register port
 set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$reg -max 2000 $reg_inputs
+set_input_delay {*}$reg -max $reg_budget_func $reg_inputs
 set_input_delay {*}$reg -min 0 $reg_inputs
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$reg -max 2000 $reg_outputs
+set_output_delay {*}$reg -max $reg_budget_func $reg_outputs
 set_output_delay {*}$reg -min 0 $reg_outputs
 
 # scan ports, 30% of the period

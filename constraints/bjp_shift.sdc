@@ -1,5 +1,6 @@
 # Scan shift mode: both clocks at 100 MHz from the tester, scan enabled (ps, fF)
 
+source [file join [file dirname [info script]] bjp_grade.sdc]
 set core_period 10000
 set reg_period 10000
 source [file join [file dirname [info script]] bjp_common.sdc]
@@ -35,8 +36,9 @@ set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$reg 0 [get_ports reg_rst_n]
 
 # Both resets are asynchronous at the pins and enter through three-flop synchronisers.
-# Only the wire to the first stage is bounded, to one functional core period, and hold is not checked.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+# Only the wire to the first stage is bounded, to one functional core period of the grade,
+# and hold is not checked.
+set_max_delay $func_period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Register port crossings with the same bounds as in functional mode, here at the

@@ -6,8 +6,10 @@ Dentex-BJP is the block-Jacobi preconditioner of one solver tile. It receives a
 sparse matrix as a CSR stream, keeps the entries of each diagonal block of 1 to 8
 rows, inverts each block by Gauss-Jordan elimination and then, on each solver
 iteration, multiplies each stored inverse by the matching segment of the residual.
-The block is hardened flat as module ``bjp`` in ASAP7 and closed at 850 MHz, and
-each of the 32 tiles holds one instance.
+The block is hardened flat as module ``bjp`` in ASAP7, and each of the 32 tiles
+holds one instance. One layout serves two grades: it is closed at 1 GHz and signed
+off at both 1 GHz and 850 MHz (see Grades), so the tile takes the same views in
+either part.
 
 A set of blocks that is inverted and applied together is a *system*. One system is
 applied while the next one is set up, so the inverse store has two halves (pairs)
@@ -386,7 +388,7 @@ Clocks
      - period
      - use
    * - ``core_clk``
-     - 1.176 ns (850 MHz)
+     - 1.0 ns (1 GHz grade) or 1.176 ns (850 MHz grade)
      - everything except the register-clock half of the register port
    * - ``reg_clk``
      - 5.0 ns (200 MHz)
@@ -763,6 +765,7 @@ Each budget is the part of the clock period left inside the block after the
 external delay, 35 ps of setup uncertainty and, for an RVT flop at the slow
 corner, about 35 ps of setup or 80 ps of clock-to-output. The interface
 registers sit next to their pins, because the minimum external delay is 0 ps.
+The table gives the 850 MHz grade; the 1 GHz grade's budgets follow in Grades.
 
 .. list-table::
    :header-rows: 1
@@ -818,13 +821,13 @@ hold cells and buffers of the pass nets stand just inside the fences.
      - time available (ps)
    * - west pin to stage 1
      - at most 8, plus the way to hold cells outside the fence
-     - 460
+     - 460 (381 at 1 GHz)
    * - stage 1 to stage 2
      - about 185
-     - one cycle, about 1,026
+     - one cycle, about 1,026 (850 at 1 GHz)
    * - stage 2 to east pin
      - at most 8
-     - 415
+     - 415 (336 at 1 GHz)
 
 The pins alternate between M4 and M6 over 60 um of each side edge (y 5 to 65).
 At two-track spacing the 264 pins on M4 need 25.3 um (pitch 48 nm) and the 264
@@ -834,6 +837,92 @@ only M6 carries the bus, and its 528 nets take 56% of the 937 M6 tracks in the
 a further share of M6 over the store, where the store's wires between its two pin
 channels also run, and global routing overflowed there; the stacks over the store
 banks are therefore thinned (see Power grid and clock).
+
+Grades
+------
+
+The tile's next part runs at 1 GHz. Both parts take the same layout, so the block
+is closed once, at 1 GHz at SS 0.63 V 100 C with hold at FF, and signed off at both
+periods. The grade is one setting of the constraints (``BJP_GRADE``, ``1ghz`` or
+``850mhz``), which gives the core period and the core-clock port budgets in one
+place; everything else in the constraints is shared.
+
+Every core-clock port keeps its 850 MHz share of the period, rounded to the
+stricter picosecond.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - item
+     - 850 MHz
+     - 1 GHz
+     - inside at 1 GHz, inputs (ps)
+     - inside at 1 GHz, outputs (ps)
+   * - core period
+     - 1,176 ps
+     - 1,000 ps
+     -
+     -
+   * - CSR and residual input delay
+     - 530 ps (45.1%)
+     - 451 ps
+     - 479
+     -
+   * - result output delay
+     - 470 ps (40.0%)
+     - 400 ps
+     -
+     - 485
+   * - pass-through, each way
+     - 645 ps (54.8%)
+     - 549 ps
+     - 381
+     - 336
+   * - uncertainty, setup and hold
+     - 35 and 8 ps
+     - 35 and 8 ps
+     -
+     -
+   * - register port, 200 MHz
+     - 2.0 ns
+     - 2.0 ns
+     - 2,930
+     - 2,885
+   * - scan shift, 100 MHz
+     - 30% of the period
+     - 30% of the period
+     - 6,930
+     - 6,885
+   * - SRAM power for the drop
+     - 3.0 mW a macro
+     - 3.53 mW a macro
+     -
+     -
+
+Unchanged between the grades, and so unchanged for the tile: the die, the core
+inset, every signal pin and the supply pins, the supply contract, the
+pass-through's two stages, and every cycle count seen at a port (the pivot
+column's six-cycle loop, inversion of an 8x8 block in at most 400 cycles at four
+lanes, apply in 64/``LANES`` cycles a block). The register clock and scan shift
+keep their periods. The netlist, GDS, timing models, constraints and power
+figures are new.
+
+Threshold voltages. Flops, clock gates and the clock tree are RVT, and logic is
+RVT or LVT as synthesis and repair choose. SLVT is used only where a path needs
+it: the flow prints the cells of each flavour after every stage that can change
+flavours (synthesis, detailed placement, the tree's repair, global route's repair,
+the ECO stage, fill) and stops a stage whose SLVT share passes 35% of cells.
+A trial that allowed SLVT everywhere gained about 16 ps of setup at global route
+for about 7% SLVT cells, while RVT and LVT alone close 1 GHz, so the layout has no
+SLVT cell. LVT costs leakage, which counts against the idle ratio; the ratios are
+measured at both grades.
+
+Power at 1 GHz. The testbench takes the core period as ``+period_ns``, so the
+1 GHz grade's bench runs at 1.0 ns and its activity, the power of its three runs
+(full load, idle and quarter rate, as in Clock gating and power) and their ratios
+are those of 1 GHz. The same runs at 1.176 ns give the 850 MHz figures, on the
+same netlist. The static drop analysis takes each SRAM at 3.53 mW at 1 GHz.
 
 Floorplan
 =========
@@ -1069,7 +1158,7 @@ Targets
    * - target
      - limit
    * - core clock
-     - 850 MHz at SS, 0.63 V, 100 C, hold met at FF
+     - 1 GHz at SS, 0.63 V, 100 C, hold met at FF; the same layout signed off at 850 MHz
    * - clock uncertainty
      - 35 ps setup, 8 ps hold
    * - register clock
@@ -1081,12 +1170,12 @@ Targets
    * - ``invert_block_cycles`` (8x8, four lanes)
      - at most 400
    * - idle power / full-load power
-     - at most 15%
+     - at most 15%, at each grade
    * - quarter-rate power / full-load power
-     - at most 40%
+     - at most 40%, at each grade
    * - SLVT share of cells
      - at most 35%
    * - static IR drop
-     - at most 3% per rail
+     - at most 3% per rail, at 3.53 mW a macro
    * - outline
      - 1.6:1, 54% starting utilisation

@@ -255,3 +255,23 @@ proc region_utilisation {} {
     }
     return $result
 }
+
+# Cells by threshold voltage, taps, fill and decaps aside, printed after every stage that
+# can change flavours. The stage fails if SLVT passes the specification's 35% of cells.
+proc check_vt_share {stage} {
+    set counts [dict create R 0 L 0 SL 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+            dict incr counts $flavour
+        }
+    }
+    set cells [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+    set share [expr {$cells ? 100.0 * [dict get $counts SL] / $cells : 0.0}]
+    puts [format "threshold voltages after %s: RVT %d, LVT %d, SLVT %d of %d cells, SLVT %.1f%% (limit 35%%)" \
+        $stage [dict get $counts R] [dict get $counts L] [dict get $counts SL] $cells $share]
+    if {$cells == 0 || $share > 35.0} {
+        error "threshold voltages after $stage: SLVT share [format %.1f $share]% of $cells cells, over 35%"
+    }
+}

@@ -287,5 +287,7 @@ report_checks -path_delay max -scenes slow -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -format end -group_path_count 5
 report_design_area
 
+check_vt_share "cts"
+
 write_db $::env(STAGE_DIR)/bjp.odb
 write_def $::env(STAGE_DIR)/bjp.def

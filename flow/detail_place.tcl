@@ -27,6 +27,8 @@ check_constraints
 check_macros
 check_supplies
 
+check_vt_share "detail place"
+
 write_db $::env(STAGE_DIR)/bjp.odb
 write_def $::env(STAGE_DIR)/bjp.def
 write_verilog $::env(STAGE_DIR)/bjp.v

@@ -163,5 +163,7 @@ if {$clean} {
 } else {
     puts "eco: misses left after $rounds rounds, listed above"
 }
+check_vt_share "eco"
+
 write_db $out/bjp.odb
 write_def $out/bjp.def

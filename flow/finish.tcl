@@ -58,6 +58,8 @@ check_supplies
 
 # The DEF is what sign-off reads. Both are written before extraction, which drops
 # the router's patches.
+check_vt_share "finish"
+
 write_db $::env(STAGE_DIR)/bjp.odb
 write_def $::env(STAGE_DIR)/bjp.def
 write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_*] $::env(STAGE_DIR)/bjp.v

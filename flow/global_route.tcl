@@ -86,6 +86,8 @@ if {$setup < $setup_floor || $hold < 0} {
     error [format "global route ends at %.1f ps setup and %.1f ps hold, short of %.1f and 0" $setup $hold $setup_floor]
 }
 
+check_vt_share "global route"
+
 write_db $::env(STAGE_DIR)/bjp.odb
 write_def $::env(STAGE_DIR)/bjp.def
 write_guides $::env(STAGE_DIR)/bjp.guide

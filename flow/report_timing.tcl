@@ -2,10 +2,19 @@
 
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/path_classes.tcl
 
 read_db $::env(PREVIOUS)
-read_constraints $::env(SDC_FILE)
-estimate_parasitics -placement
+# a routed stage with SPEF from its extraction, else placement's estimate with ideal clocks
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(SPEF)
+} else {
+    read_constraints $::env(SDC_FILE)
+    estimate_parasitics -placement
+}
 
 set report $::env(STAGE_DIR)/timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
@@ -22,6 +31,8 @@ foreach group {core_clk reg_clk} {
         puts $summary [format "%s worst: %.1f ps from %s to %s" $group [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
     }
 }
+report_path_classes $::env(STAGE_DIR)/classes.txt
+
 dict for {name share} [region_utilisation] {
     puts $summary [format "region %-5s %5.1f %%" $name $share]
 }

@@ -1,6 +1,7 @@
-# Settings of the block's sign-off, apart from the layout that bjp.toml names
+# Settings of the block's sign-off at both grades, apart from what bjp.toml and
+# bjp_1ghz.toml name: the layout, the grade and the design description of its period
 
-design = "design.json"
+design = "$design"
 
 
 [[macro]]
@@ -14,10 +15,12 @@ model = ["sim/fakeram_256x128.v"]
 [[mode]]
 name = "func"
 sdc = ["constraints/bjp_func.sdc"]
+vars = { BJP_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bjp_shift.sdc"]
+vars = { BJP_GRADE = "$grade" }
 
 # full load: apply back to back while the next system is set up
 [power]
