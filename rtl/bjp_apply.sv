@@ -128,50 +128,52 @@ module bjp_apply
   // which a switch could have changed the active table.
   assign meta_block = lookup_block[4:0];
 
-  // input parse state
-  logic                 input_active_next;
-  logic                 input_primed_next;
-  logic [4:0]           input_block_next;
-  logic [SLOT_BITS-1:0] input_slot_next;
-  logic                 input_beat_next;
-  logic [2:0]           input_rows_next;
-  logic [5:0]           lookup_block_next;
+  // input parse state, as a function of whether a beat is taken
+  typedef struct packed {
+    logic                 active;
+    logic                 primed;
+    logic [4:0]           block;
+    logic [SLOT_BITS-1:0] slot;
+    logic                 beat;
+    logic [2:0]           rows;
+    logic [5:0]           lookup;
+  } parse_t;
 
-  always_comb begin
-    input_active_next = input_active;
-    input_primed_next = input_primed;
-    input_block_next = input_block;
-    input_slot_next = input_slot;
-    input_beat_next = input_beat;
-    input_rows_next = input_rows;
-    lookup_block_next = lookup_block;
-    if (residual_take) begin
-      input_active_next = 1'b1;
+  function automatic parse_t parse_after(input logic take);
+    parse_after = '{active: input_active, primed: input_primed, block: input_block,
+                    slot: input_slot, beat: input_beat, rows: input_rows, lookup: lookup_block};
+    if (take) begin
+      parse_after.active = 1'b1;
       if (!segment_end) begin
-        input_beat_next = 1'b1;
+        parse_after.beat = 1'b1;
       end else if (input_final) begin
-        input_active_next = 1'b0;
-        input_primed_next = 1'b0;
-        input_block_next = '0;
-        input_slot_next = '0;
-        input_beat_next = 1'b0;
-        lookup_block_next = '0;
+        parse_after.active = 1'b0;
+        parse_after.primed = 1'b0;
+        parse_after.block = '0;
+        parse_after.slot = '0;
+        parse_after.beat = 1'b0;
+        parse_after.lookup = '0;
       end else begin
-        input_beat_next = 1'b0;
-        input_block_next = lookup_block[4:0];
-        input_slot_next = (input_slot + 1'b1) & SLOT_MASK;
-        input_rows_next = meta_rows_minus_one;
-        lookup_block_next = lookup_block + 6'd1;
+        parse_after.beat = 1'b0;
+        parse_after.block = lookup_block[4:0];
+        parse_after.slot = (input_slot + 1'b1) & SLOT_MASK;
+        parse_after.rows = meta_rows_minus_one;
+        parse_after.lookup = lookup_block + 6'd1;
       end
     end else if (!input_active && !start_allowed) begin
-      input_primed_next = 1'b0;
-      lookup_block_next = '0;
+      parse_after.primed = 1'b0;
+      parse_after.lookup = '0;
     end else if (!input_primed) begin
-      input_primed_next = 1'b1;
-      input_rows_next = meta_rows_minus_one;
-      lookup_block_next = 6'd1;
+      parse_after.primed = 1'b1;
+      parse_after.rows = meta_rows_minus_one;
+      parse_after.lookup = 6'd1;
     end
-  end
+  endfunction
+
+  // always_comb, not assign, so that the state the function reads wakes it too
+  parse_t input_next;
+
+  always_comb input_next = parse_after(residual_take);
 
   logic input_clk;
 
@@ -192,13 +194,13 @@ module bjp_apply
       input_rows <= '0;
       lookup_block <= '0;
     end else begin
-      input_active <= input_active_next;
-      input_primed <= input_primed_next;
-      input_block <= input_block_next;
-      input_slot <= input_slot_next;
-      input_beat <= input_beat_next;
-      input_rows <= input_rows_next;
-      lookup_block <= lookup_block_next;
+      input_active <= input_next.active;
+      input_primed <= input_next.primed;
+      input_block <= input_next.block;
+      input_slot <= input_next.slot;
+      input_beat <= input_next.beat;
+      input_rows <= input_next.rows;
+      lookup_block <= input_next.lookup;
     end
   end
 
@@ -208,22 +210,36 @@ module bjp_apply
   // out of the residual_ready path.
   logic [APPLY_SLOTS-1:0] next_reserved_next;
   logic                   residual_ready_next;
-  logic                   slot_free_next;
 
   always_comb begin
-    slot_free_next = 1'b0;
     for (int slot = 0; slot < APPLY_SLOTS; slot++) begin
       segment_claim[slot] = residual_take && !input_beat && input_slot == SLOT_BITS'(slot);
       next_reserved_next[slot] = segment_claim[slot] || (next_reserved[slot] && !slot_start[slot]);
-      if (input_slot_next == SLOT_BITS'(slot)) begin
-        slot_free_next = !segment_claim[slot] && !next_reserved[slot];
-      end
     end
   end
 
-  assign residual_ready_next = input_primed_next
-                            && (input_active_next || start_allowed)
-                            && (input_beat_next || slot_free_next);
+  function automatic logic ready_after(input logic take);
+    parse_t after;
+    logic   slot_free;
+    after = parse_after(take);
+    slot_free = 1'b0;
+    for (int slot = 0; slot < APPLY_SLOTS; slot++) begin
+      if (after.slot == SLOT_BITS'(slot)) begin
+        slot_free = !(take && !input_beat && input_slot == SLOT_BITS'(slot)) && !next_reserved[slot];
+      end
+    end
+    ready_after = after.primed && (after.active || start_allowed) && (after.beat || slot_free);
+  endfunction
+
+  // The port arrives late in the cycle, so the ready flop's next value is formed
+  // for both values of residual_valid from registered state, and residual_valid
+  // only selects between them.
+  logic ready_if_valid;
+  logic ready_if_idle;
+
+  always_comb ready_if_valid = ready_after(residual_ready);
+  always_comb ready_if_idle = ready_after(1'b0);
+  assign residual_ready_next = residual_valid ? ready_if_valid : ready_if_idle;
 
   always_ff @(posedge clk) begin
     if (port_reset) begin
