@@ -275,3 +275,36 @@ proc check_vt_share {stage} {
         error "threshold voltages after $stage: SLVT share [format %.1f $share]% of $cells cells, over 35%"
     }
 }
+
+# Hold on input ports at the fast corner, taken as sign-off takes it. Sign-off loads one
+# corner a session, and its port delays count from the register nearest that corner's
+# mean clock arrival. With both corners loaded the constraints take one register for
+# both, whose fast-corner latency lay 11 ps after the fast mean on the first 1 GHz
+# layout, so the flow read input hold 11 ps better than sign-off (pass-through inputs
+# at -0.6 ps there against +12 here). The minimum input delays on core_clk move
+# earlier by that gap, before each hold repair; nothing changes when the gap is negative.
+proc fast_reference_gap {} {
+    set reference [lindex $::core [expr {[lsearch -exact $::core -reference_pin] + 1}]]
+    with_output_to_variable text {report_arrival -scene fast -digits 6 $reference}
+    set head "(core_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "no fast-corner clock arrival at the reference [get_full_name $reference]"
+    }
+    set latency [expr {($early + $late) / 2}]
+    set mean [mean_clock_arrival core_clk fast]
+    return [list [get_full_name $reference] $latency $mean [expr {$latency - $mean}]]
+}
+
+proc align_fast_port_reference {} {
+    if {[lsearch -exact $::core -reference_pin] < 0} {
+        error "the port delays have no reference register yet"
+    }
+    lassign [fast_reference_gap] name latency mean gap
+    set inputs [concat $::stream_inputs $::pass_inputs $::scan_inputs]
+    if {$gap > 0} {
+        set_input_delay {*}$::core -min [expr {-$gap}] $inputs
+    }
+    puts [format "fast-corner port reference %s at %.1f ps, fast mean %.1f ps: minimum input delay %.1f ps on %d inputs" \
+        $name $latency $mean [expr {$gap > 0 ? -$gap : 0.0}] [llength $inputs]]
+}

@@ -267,6 +267,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
+align_fast_port_reference
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 check_placement

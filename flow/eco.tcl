@@ -32,6 +32,7 @@ if {$spef_dir ne ""} {
     write_spef $out/before.spef
     read_spef $out/before.spef
 }
+align_fast_port_reference
 
 # Limits are judged with scan_en switching, as in shift mode.
 proc limit_faults {} {
