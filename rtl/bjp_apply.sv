@@ -233,9 +233,10 @@ module bjp_apply
 
   // The port arrives late in the cycle, so the ready flop's next value is formed
   // for both values of residual_valid from registered state, and residual_valid
-  // only selects between them.
-  logic ready_if_valid;
-  logic ready_if_idle;
+  // only selects between them. Both arms are kept nets, or synthesis folds them
+  // back into one cone behind the take (eleven cells after the pin at 1 GHz).
+  (* keep *) logic ready_if_valid;
+  (* keep *) logic ready_if_idle;
 
   always_comb ready_if_valid = ready_after(residual_ready);
   always_comb ready_if_idle = ready_after(1'b0);
