@@ -3,7 +3,7 @@
 # The bench sets no time unit, and the default one would round the core clock's half
 # period to a whole nanosecond, so every run gets 1 ns with 1 ps precision.
 # $(call rtl_simulation,FILES,TOP)
-rtl_simulation = $(SIMULATOR) sim $(1) --top $(2) --timescale 1ns/1ps --threads 4 --seed 1
+rtl_simulation = $(SIMULATOR) sim $(1) --top $(2) --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1
 
 # A netlist runs from X with the cell models' timing off.
 gate_simulation = $(call rtl_simulation,$(1),$(2)) -nospecify
