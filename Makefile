@@ -81,6 +81,8 @@ $(BUILD)/synth/inputs.sha: $(RTL_FILES) $(SDC_ALL) tools/synth.tcl FORCE
 $(BUILD)/synth/bjp.v: $(BUILD)/synth/inputs.sha
 	SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) $(run_synthesis) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(call synthesis_summary,$(@D)/synth.log)
+	@python3 scripts/slvt_share.py $@ $(addprefix --lef ,$(LEF_FILES)) > $(@D)/threshold_voltages.txt || { cat $(@D)/threshold_voltages.txt; rm -f $@; exit 1; }
+	@grep -h "SLVT share" $(@D)/threshold_voltages.txt
 
 # layout stages, each from the database of the one before
 floorplan: $(BUILD)/floorplan/bjp.odb

@@ -1,7 +1,7 @@
 # Hand-off package in $(HANDOFF), from a final database, its views and the power runs:
 # layout, abstract, netlist and scan chains, timing models and parasitics of each corner,
-# the constraints of both modes standing alone, power, a check of the timing models and a
-# manifest. Work files of the steps go to $(HANDOFF_WORK).
+# the constraints of both modes at each grade standing alone, the power of each grade, a
+# check of the timing models and a manifest. Work files of the steps go to $(HANDOFF_WORK).
 
 include tools/handoff.mk
 
@@ -17,9 +17,14 @@ HANDOFF_MODES = func shift
 HANDOFF_MODELS ?= pair
 model_files = $(if $(filter pair,$(HANDOFF_MODELS)),$(HANDOFF)/bjp_$(1)_late.lib $(HANDOFF)/bjp_$(1)_early.lib,$(HANDOFF)/bjp_$(1).lib)
 
-HANDOFF_FILES = $(addprefix $(HANDOFF)/,bjp.gds bjp.lef bjp.v scan_chains.txt power.txt liberty_check.txt) \
+# The timing models do not depend on the core period, so they are checked once, against
+# the functional constraints of the grade the layout is closed at.
+HANDOFF_MODEL_GRADE = 1ghz
+
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,bjp.gds bjp.lef bjp.v scan_chains.txt liberty_check.txt) \
+	$(foreach grade,$(GRADES),$(HANDOFF)/power_$(grade).txt) \
 	$(foreach corner,$(CORNERS),$(call model_files,$(corner)) $(HANDOFF)/bjp_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/bjp_$(mode)_$(corner).sdc))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRADES),$(foreach corner,$(CORNERS),$(HANDOFF)/bjp_$(mode)_$(grade)_$(corner).sdc)))
 
 .PHONY: handoff
 handoff: $(HANDOFF)/manifest.txt
@@ -32,7 +37,7 @@ handoff: $(HANDOFF)/manifest.txt
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --out $@ \
 	    --input "final database=$(HANDOFF_LAYOUT)/bjp.odb" \
-	    $(foreach run,$(POWER_RUNS),--input "activity of the $(run) run=$(CHECKS)/power/$(run).saif") \
+	    $(foreach grade,$(GRADES),$(foreach run,$(POWER_RUNS),--input "activity of the $(run) run at $(grade)=$(CHECKS)/power/$(grade)/$(run).saif")) \
 	    $(notdir $(HANDOFF_FILES))
 
 # layout, netlist and views as the back end wrote them
@@ -72,35 +77,37 @@ $(HANDOFF_LIBERTY)/%.lib: $(LIB_DIR)/%.lib scripts/handoff_liberty.py
 	@mkdir -p $(@D)
 	python3 scripts/handoff_liberty.py $< $@
 
-# Constraints of each mode at each corner as the timer reads them on the hand-off's netlist
-# and parasitics, written out, then read alone in a second session that must time alike.
+# Constraints of each mode and grade at each corner as the timer reads them on the hand-off's
+# netlist and parasitics, written out, then read alone in a second session that must time alike.
+# $(call handoff_constraints,MODE,GRADE,CORNER)
 define handoff_constraints
-$(HANDOFF)/bjp_$(1)_$(2).sdc: $(HANDOFF)/bjp.v $(HANDOFF)/bjp_$(2).spef $(SDC_ALL) scripts/handoff_sdc.tcl $(filter $(HANDOFF_LIBERTY)/%,$(call timer_liberty,$(2)))
+$(HANDOFF)/bjp_$(1)_$(2)_$(3).sdc: $(HANDOFF)/bjp.v $(HANDOFF)/bjp_$(3).spef $(SDC_ALL) scripts/handoff_sdc.tcl $(filter $(HANDOFF_LIBERTY)/%,$(call timer_liberty,$(3)))
 	@mkdir -p $(HANDOFF_WORK)
-	LIBERTY_FILES="$(call timer_liberty,$(2))" NETLIST=$(HANDOFF)/bjp.v SPEF=$(HANDOFF)/bjp_$(2).spef SDC_FILE=constraints/bjp_$(1).sdc \
-	    OUT=$(HANDOFF_WORK)/bjp_$(1)_$(2).sdc SUMMARY=$(HANDOFF_WORK)/bjp_$(1)_$(2).timing CHECK=0 \
-	    $$(call run_timer,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(2).log)
-	LIBERTY_FILES="$(call timer_liberty,$(2))" NETLIST=$(HANDOFF)/bjp.v SPEF=$(HANDOFF)/bjp_$(2).spef \
-	    OUT=$(HANDOFF_WORK)/bjp_$(1)_$(2).sdc SUMMARY=$(HANDOFF_WORK)/bjp_$(1)_$(2).timing CHECK=1 \
-	    $$(call run_timer,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(2).check.log)
-	@tail -1 $(HANDOFF_WORK)/sdc_$(1)_$(2).check.log
-	cp $(HANDOFF_WORK)/bjp_$(1)_$(2).sdc $$@
+	BJP_GRADE=$(2) LIBERTY_FILES="$(call timer_liberty,$(3))" NETLIST=$(HANDOFF)/bjp.v SPEF=$(HANDOFF)/bjp_$(3).spef SDC_FILE=constraints/bjp_$(1).sdc \
+	    OUT=$(HANDOFF_WORK)/bjp_$(1)_$(2)_$(3).sdc SUMMARY=$(HANDOFF_WORK)/bjp_$(1)_$(2)_$(3).timing CHECK=0 \
+	    $$(call run_timer,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).log)
+	LIBERTY_FILES="$(call timer_liberty,$(3))" NETLIST=$(HANDOFF)/bjp.v SPEF=$(HANDOFF)/bjp_$(3).spef \
+	    OUT=$(HANDOFF_WORK)/bjp_$(1)_$(2)_$(3).sdc SUMMARY=$(HANDOFF_WORK)/bjp_$(1)_$(2)_$(3).timing CHECK=1 \
+	    $$(call run_timer,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).check.log)
+	@tail -1 $(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).check.log
+	cp $(HANDOFF_WORK)/bjp_$(1)_$(2)_$(3).sdc $$@
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_constraints,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRADES),$(foreach corner,$(CORNERS),$(eval $(call handoff_constraints,$(mode),$(grade),$(corner))))))
 
-# Power of the three runs of check-power, whose activity comes from the same netlist, with the
-# typical corner's parasitics and the hand-off's functional constraints
-$(HANDOFF)/power.txt: $(foreach run,$(POWER_RUNS),$(CHECKS)/power/$(run).saif) $(HANDOFF)/bjp.v $(HANDOFF)/bjp_TT.spef $(HANDOFF)/bjp_func_TT.sdc scripts/handoff_power.tcl
+# Power of each grade from the three runs of check-power at that grade, whose activity comes
+# from the same netlist, with the typical corner's parasitics and the grade's own functional
+# constraints from the hand-off
+$(HANDOFF)/power_%.txt: $(foreach run,$(POWER_RUNS),$(CHECKS)/power/%/$(run).saif) $(HANDOFF)/bjp.v $(HANDOFF)/bjp_TT.spef $(HANDOFF)/bjp_func_%_TT.sdc scripts/handoff_power.tcl
 	@cmp -s $(FINAL_NETLIST) $(HANDOFF)/bjp.v || { echo "the power runs simulated $(FINAL_NETLIST), which is not the hand-off's netlist"; exit 1; }
-	@mkdir -p $(HANDOFF_WORK)
-	LIBERTY_FILES="$(call corner_liberty,TT)" NETLIST=$(HANDOFF)/bjp.v SPEF=$(HANDOFF)/bjp_TT.spef SDC_FILE=$(HANDOFF)/bjp_func_TT.sdc \
-	    ACTIVITY_DIR=$(CHECKS)/power WORK_DIR=$(HANDOFF_WORK) OUT=$@.new $(call run_timer,scripts/handoff_power.tcl,$(HANDOFF_WORK)/power.log)
+	@mkdir -p $(HANDOFF_WORK)/power_$*
+	BJP_GRADE=$* LIBERTY_FILES="$(call corner_liberty,TT)" NETLIST=$(HANDOFF)/bjp.v SPEF=$(HANDOFF)/bjp_TT.spef SDC_FILE=$(HANDOFF)/bjp_func_$*_TT.sdc \
+	    ACTIVITY_DIR=$(CHECKS)/power/$* WORK_DIR=$(HANDOFF_WORK)/power_$* OUT=$@.new $(call run_timer,scripts/handoff_power.tcl,$(HANDOFF_WORK)/power_$*.log)
 	mv $@.new $@
 	@tail -6 $@
 
 # The timing models against the flat timing of the routed database at each corner: both sides
 # of each corner, then one report
-$(HANDOFF_WORK)/arcs_%/ports.tsv: $(HANDOFF)/bjp_func_%.sdc $(HANDOFF)/bjp.v scripts/handoff_liberty_check.py
+$(HANDOFF_WORK)/arcs_%/ports.tsv: $(HANDOFF)/bjp_func_$(HANDOFF_MODEL_GRADE)_%.sdc $(HANDOFF)/bjp.v scripts/handoff_liberty_check.py
 	python3 scripts/handoff_liberty_check.py prepare --sdc $< --netlist $(HANDOFF)/bjp.v --out-dir $(@D)
 
 $(HANDOFF_WORK)/arcs_%/flat.tsv: $(HANDOFF_WORK)/arcs_%/ports.tsv $(HANDOFF)/bjp.v $(HANDOFF)/bjp_%.spef scripts/handoff_arcs.tcl

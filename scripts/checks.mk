@@ -48,35 +48,57 @@ check-reset-x: $(CELL_MODELS)
 	@$(call gate_simulation,$(call gate_files,tests/reset/reset_x_tb.sv $(FINAL_NETLIST)),reset_x_tb) > $(CHECKS)/reset/final.log 2>&1; \
 	$(call judge,$(CHECKS)/reset/final.log,RESET X CHECK PASS)
 
+# Grades judged on the one layout, and the core period at which the testbench runs each (ns)
+GRADES = 1ghz 850mhz
+grade_period_ns.1ghz = 1.0
+grade_period_ns.850mhz = 1.176
+grade_period_ns = $(or $(grade_period_ns.$(1)),$(error no core period for grade '$(1)'))
+
 # Power windows come from the bench's own figures on the RTL, which keeps the same
 # cycles as the netlist with the same seed. The workload window is the full-load one.
+# Each grade has its own folder of runs, $(CHECKS)/power/GRADE, so a stem here is GRADE/RUN.
 POWER_RUNS = idle quarter workload
+POWER_DIRS = $(addprefix $(CHECKS)/power/,$(GRADES))
 window_name = $(if $(filter workload,$(1)),load,$(1))
-.SECONDARY: $(foreach run,$(POWER_RUNS),$(CHECKS)/power/$(run).window)
+power_bench_args = +test=$(notdir $(1)) +period_ns=$(call grade_period_ns,$(patsubst %/,%,$(dir $(1))))
+.SECONDARY: $(foreach dir,$(POWER_DIRS),$(foreach run,$(POWER_RUNS),$(dir)/$(run).window $(dir)/$(run).saif))
 
 $(CHECKS)/power/%.window: $(BENCH_FILES) $(wildcard tests/cases/*.hex)
 	@mkdir -p $(@D)
-	@$(call rtl_simulation,$(BENCH_FILES) $(call include_dir,tb) +test=$*,bjp_tb) > $(@D)/$*.rtl.log 2>&1; \
-	$(call judge,$(@D)/$*.rtl.log,BENCH PASS)
-	awk '$$1 == "FIGURE" && $$2 == "$(call window_name,$*)_from_ns" { from = $$3 } \
-	     $$1 == "FIGURE" && $$2 == "$(call window_name,$*)_to_ns" { to = $$3 } \
-	     END { if (from == "" || to <= from) exit 1; print from * 1000, to * 1000 }' $(@D)/$*.rtl.log > $@ || { rm -f $@; exit 1; }
+	@$(call rtl_simulation,$(BENCH_FILES) $(call include_dir,tb) $(call power_bench_args,$*),bjp_tb) > $(@D)/$(notdir $*).rtl.log 2>&1; \
+	$(call judge,$(@D)/$(notdir $*).rtl.log,BENCH PASS)
+	awk '$$1 == "FIGURE" && $$2 == "$(call window_name,$(notdir $*))_from_ns" { from = $$3 } \
+	     $$1 == "FIGURE" && $$2 == "$(call window_name,$(notdir $*))_to_ns" { to = $$3 } \
+	     END { if (from == "" || to <= from) exit 1; print from * 1000, to * 1000 }' $(@D)/$(notdir $*).rtl.log > $@ || { rm -f $@; exit 1; }
 
 # The gate-level run must reach the window at the same time and report no error in it.
 $(CHECKS)/power/%.saif: $(CHECKS)/power/%.window $(FINAL_NETLIST) $(CELL_MODELS)
 	@read from to < $<; \
-	$(call gate_simulation,$(call gate_files,tb/bjp_tb.sv $(FINAL_NETLIST)) $(call include_dir,tb) +test=$*,bjp_tb) \
-	    $(call activity_window,$@,$$from,$$to) > $(@D)/$*.gate.log 2>&1; \
-	grep -q "FIGURE $(call window_name,$*)_from_ns $$((from / 1000))\$$" $(@D)/$*.gate.log && ! grep -q ERROR $(@D)/$*.gate.log \
-	    || { tail -5 $(@D)/$*.gate.log; rm -f $@; exit 1; }
+	$(call gate_simulation,$(call gate_files,tb/bjp_tb.sv $(FINAL_NETLIST)) $(call include_dir,tb) $(call power_bench_args,$*),bjp_tb) \
+	    $(call activity_window,$@,$$from,$$to) > $(@D)/$(notdir $*).gate.log 2>&1; \
+	grep -q "FIGURE $(call window_name,$(notdir $*))_from_ns $$((from / 1000))\$$" $(@D)/$(notdir $*).gate.log && ! grep -q ERROR $(@D)/$(notdir $*).gate.log \
+	    || { tail -5 $(@D)/$(notdir $*).gate.log; rm -f $@; exit 1; }
 
-check-power: $(foreach run,$(POWER_RUNS),$(CHECKS)/power/$(run).saif)
-	@NETLIST=$(FINAL_NETLIST) SPEF=$(wildcard $(FINAL_SPEF)) SDC_FILE=$(SDC_FUNC) ACTIVITY_DIR=$(CHECKS)/power \
-	    $(STA) -no_init -no_splash -exit -threads 4 scripts/power_ratios.tcl > $(CHECKS)/power/power.log 2>&1; \
-	$(call judge,$(CHECKS)/power/power.log,POWER RATIOS PASS)
+# The ratios of each grade, with BJP_GRADE giving the constraints that grade's period. Both
+# grades are judged before the target fails, so one grade's miss never hides the other's.
+check-power: $(foreach dir,$(POWER_DIRS),$(foreach run,$(POWER_RUNS),$(dir)/$(run).saif))
+	@status=0; verdicts=; \
+	for grade in $(GRADES); do \
+	    log=$(CHECKS)/power/$$grade/power.log; \
+	    BJP_GRADE=$$grade NETLIST=$(FINAL_NETLIST) SPEF=$(wildcard $(FINAL_SPEF)) SDC_FILE=$(SDC_FUNC) ACTIVITY_DIR=$(CHECKS)/power/$$grade \
+	        $(STA) -no_init -no_splash -exit -threads 4 scripts/power_ratios.tcl > $$log 2>&1; \
+	    run_status=$$?; \
+	    echo "== grade $$grade ($$log)"; grep -v '^ *$$' $$log | tail -16; \
+	    if test $$run_status -eq 0 && grep -q "^POWER RATIOS PASS at grade $$grade\$$" $$log; then \
+	        verdicts="$$verdicts\ngrade $$grade: power ratios pass"; \
+	    else \
+	        verdicts="$$verdicts\ngrade $$grade: POWER RATIOS FAIL"; status=1; \
+	    fi; \
+	done; \
+	printf "%b\n" "$$verdicts"; exit $$status
 
 check-slvt:
-	python3 scripts/slvt_share.py $(FINAL_DEF)
+	python3 scripts/slvt_share.py $(FINAL_DEF) $(addprefix --lef ,$(LEF_FILES))
 
 report-utilisation:
 	python3 scripts/utilisation.py $(PLACED_DEF) $(FINAL_DEF)

@@ -17,8 +17,8 @@ DESCRIPTIONS = {
     "bjp.lef": "abstract of the block (CLASS BLOCK, pins and blockages), written from the final database",
     "bjp.v": "final netlist with the scan chains stitched (functional cells, without fill and taps)",
     "scan_chains.txt": "the eight scan chains: ports, length, lockup latch and the order of the registers",
-    "power.txt": "power at idle, quarter rate and full load, by component and group, and the two ratios",
-    "liberty_check.txt": "the Liberty models against the routed database's timing, port by port",
+    "liberty_check.txt": "the Liberty models against the routed database's timing, port by port, "
+                         "under the functional constraints of the grade the layout is closed at",
 }
 
 
@@ -27,13 +27,16 @@ def describe(name):
         return DESCRIPTIONS[name]
     stem, extension = os.path.splitext(name)
     parts = stem.split("_")
+    if stem.startswith("power_") and extension == ".txt":
+        return (f"power at idle, quarter rate and full load at the {parts[1]} grade's core period, "
+                f"by component and group, and the two ratios")
     if extension == ".lib":
         return f"timing model at {parts[1]}, functional mode, from the extracted routed database"
     if extension == ".spef":
         return f"parasitics of the routed database for {parts[1]} (the kit has one set of RC rules)"
     if extension == ".sdc":
-        return (f"{parts[1]} mode constraints as the timer read them at {parts[2]}, standing alone "
-                f"(port budgets as numbers against that corner's reference register)")
+        return (f"{parts[1]} mode constraints of the {parts[2]} grade as the timer read them at {parts[3]}, "
+                f"standing alone (port budgets as numbers against that corner's reference register)")
     return ""
 
 

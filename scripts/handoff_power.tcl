@@ -1,14 +1,16 @@
-# Power report of the hand-off: the idle, quarter-rate and full-load runs of the testbench
-# on the final netlist with its parasitics at the typical corner, each split into internal,
-# switching and leakage power and into clock tree, registers, logic and macros, with the
-# pass-through apart, and the two ratios of scripts/power_ratios.tcl at the end.
+# Power report of the hand-off for one grade: the idle, quarter-rate and full-load runs of the
+# testbench at the grade's core period on the final netlist with its parasitics at the
+# typical corner, each split into internal, switching and leakage power and into clock tree,
+# registers, logic and macros, with the pass-through apart, and the two ratios of
+# scripts/power_ratios.tcl at the end.
 #
 # The ratios count what check-power counts: the standard cells without the pass-through
 # flops (u_pass.*) and the clock buffers that drive only them; the macros stand aside,
 # since their power is only what their Liberty states.
 #
-# env: LIBERTY_FILES (typical corner) NETLIST SPEF SDC_FILE (the hand-off's own) MACROS
-#      ACTIVITY_DIR (RUN.saif and RUN.window of each run) WORK_DIR OUT
+# env: LIBERTY_FILES (typical corner) NETLIST SPEF SDC_FILE (the hand-off's own of the grade)
+#      MACROS BJP_GRADE ACTIVITY_DIR (RUN.saif, RUN.window and RUN.gate.log of each run)
+#      WORK_DIR OUT
 
 suppress_msg 1212
 set runs {idle quarter workload}
@@ -22,6 +24,19 @@ read_verilog $::env(NETLIST)
 link_design bjp
 read_sdc $::env(SDC_FILE)
 read_spef $::env(SPEF)
+
+# The runs must have been simulated at the period of the grade's constraints.
+set grade $::env(BJP_GRADE)
+set period [get_property [get_clocks core_clk] period]
+foreach run $runs {
+    set log $::env(ACTIVITY_DIR)/$run.gate.log
+    set in [open $log]
+    set found [regexp -line {core period ([0-9.]+) ns} [read $in] -> bench_period]
+    close $in
+    if {!$found || abs($bench_period * 1000 - $period) > 0.5} {
+        error "$log: the testbench's core period is not the [format %.0f $period] ps of [file tail $::env(SDC_FILE)]"
+    }
+}
 
 # pass-through flops
 set left_out {}
@@ -141,7 +156,7 @@ foreach run $runs {
     # simulator's last event before the window's end, so within one core cycle.
     lassign [read_window $::env(ACTIVITY_DIR)/$run.window] from to
     if {![regexp {\(TIMESCALE\s+(\d+)\s*ps\)} $text -> tick] || ![regexp {\(DURATION\s+(\d+)\)} $text -> duration]
-        || abs($duration * $tick - ($to - $from)) > 1176} {
+        || abs($duration * $tick - ($to - $from)) > $period} {
         error "$saif does not span the $run window of [expr {$to - $from}] ps"
     }
     unset text
@@ -217,7 +232,8 @@ foreach run $runs {
 lappend report [expr {$faults ? "POWER RATIOS FAIL" : "POWER RATIOS PASS"}]
 
 set header [list \
-    "# Power of bjp at the typical corner (TT Liberty of the cells, the macros' typical view)" \
+    "# Power of bjp at grade $grade (core clock [format %.0f $period] ps) at the typical corner" \
+    "# (TT Liberty of the cells, the macros' typical view)" \
     "# netlist [file tail $::env(NETLIST)], parasitics [file tail $::env(SPEF)], constraints [file tail $::env(SDC_FILE)]" \
     "# activity: SAIF of bjp_tb.dut from the gate-level runs of check-power (no cell delays," \
     "# so glitch power is left out), over each run's window; every pin annotated." \

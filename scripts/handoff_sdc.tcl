@@ -10,6 +10,7 @@
 #
 # env: LIBERTY_FILES NETLIST SPEF SDC_FILE (the committed mode file) OUT (the file to write)
 #      SUMMARY (the timing summary of the writing session) CHECK (0 or 1)
+#      BJP_GRADE (the grade whose period the committed file takes, when CHECK=0)
 
 suppress_msg 1212
 foreach file $::env(LIBERTY_FILES) {

@@ -1,4 +1,4 @@
-# Standard-cell power of the idle, quarter-rate and workload runs, and their ratios
+# Standard-cell power of the idle, quarter-rate and workload runs of one grade, and their ratios
 
 set platform $::env(PLATFORM_DIR)
 set runs {idle quarter workload}
@@ -20,6 +20,21 @@ read_sdc $::env(SDC_FILE)
 if {$::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
 }
+
+# The constraints take their period from BJP_GRADE, and the runs in ACTIVITY_DIR must have
+# been simulated at that period, or the ratios would mix two clocks.
+set grade $::env(BJP_GRADE)
+set period [get_property [get_clocks core_clk] period]
+foreach run $runs {
+    set log $::env(ACTIVITY_DIR)/$run.gate.log
+    set in [open $log]
+    set found [regexp -line {core period ([0-9.]+) ns} [read $in] -> bench_period]
+    close $in
+    if {!$found || abs($bench_period * 1000 - $period) > 0.5} {
+        error "$log: the testbench's core period is not the [format %.0f $period] ps of grade $grade"
+    }
+}
+puts "grade $grade, core period [format %.0f $period] ps"
 
 # pass-through flops
 set left_out {}
@@ -64,14 +79,28 @@ set flops [llength [lsearch -all [dict values $left_out] flop]]
 set buffers [llength [lsearch -all [dict values $left_out] buffer]]
 puts "left out: $flops pass-through flops and $buffers of their clock buffers"
 
-# standard cells only, macros aside
-set counted {}
-foreach cell [get_cells *] {
-    if {[string match *_ASAP7_75t_* [get_property $cell ref_name]] && ![dict exists $left_out [get_full_name $cell]]} {
-        lappend counted $cell
-    }
+# Standard cells only, macros aside. Every standard cell, the pass-through included, also
+# goes into the leakage table of its flavour.
+set flavours {R RVT L LVT SL SLVT}
+set standard {}
+set counted 0
+foreach flavour [dict values $flavours] {
+    dict set flavour_cells $flavour 0
 }
-puts "counted: [llength $counted] standard cells"
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {![regexp {_ASAP7_75t_(\w+)$} $master -> suffix]} {
+        continue
+    }
+    if {![dict exists $flavours $suffix]} {
+        error "[get_full_name $cell] is a $master, of no known threshold-voltage flavour"
+    }
+    set is_counted [expr {![dict exists $left_out [get_full_name $cell]]}]
+    lappend standard [list $cell [dict get $flavours $suffix] $is_counted]
+    dict incr flavour_cells [dict get $flavours $suffix]
+    incr counted $is_counted
+}
+puts "counted: $counted standard cells"
 
 proc read_window {file} {
     set in [open $file]
@@ -99,7 +128,7 @@ foreach run $runs {
     # simulator's last event before the window's end, so within one core cycle.
     lassign [read_window $::env(ACTIVITY_DIR)/$run.window] from to
     if {![regexp {\(TIMESCALE\s+(\d+)\s*ps\)} $text -> tick] || ![regexp {\(DURATION\s+(\d+)\)} $text -> duration]
-        || abs($duration * $tick - ($to - $from)) > 1176} {
+        || abs($duration * $tick - ($to - $from)) > $period} {
         error "$saif does not span the $run window of [expr {$to - $from}] ps"
     }
     with_output_to_variable annotation {report_activity_annotation}
@@ -108,10 +137,36 @@ foreach run $runs {
     }
 
     set total 0.0
-    foreach cell $counted {
-        set total [expr {$total + [lindex [sta::instance_power $cell $scene] 3]}]
+    foreach flavour [dict values $flavours] {
+        dict set leakage $run $flavour 0.0
+    }
+    foreach entry $standard {
+        lassign $entry cell flavour is_counted
+        lassign [sta::instance_power $cell $scene] internal switching cell_leakage cell_total
+        dict set leakage $run $flavour [expr {[dict get $leakage $run $flavour] + $cell_leakage}]
+        if {$is_counted} {
+            set total [expr {$total + $cell_total}]
+        }
     }
     dict set power $run $total
+}
+
+# leakage by flavour
+puts ""
+puts "leakage of every standard cell by threshold-voltage flavour (uW)"
+puts [format "%-10s %8s %10s %10s %10s" flavour cells {*}$runs]
+foreach flavour [concat [dict values $flavours] total] {
+    set row {}
+    foreach run $runs {
+        if {$flavour eq "total"} {
+            set watts [tcl::mathop::+ {*}[dict values [dict get $leakage $run]]]
+        } else {
+            set watts [dict get $leakage $run $flavour]
+        }
+        lappend row [format %.3f [expr {$watts * 1e6}]]
+    }
+    set count [expr {$flavour eq "total" ? [llength $standard] : [dict get $flavour_cells $flavour]}]
+    puts [format "%-10s %8d %10s %10s %10s" $flavour $count {*}$row]
 }
 
 puts ""
@@ -131,7 +186,7 @@ foreach run $runs {
     }
 }
 if {$faults} {
-    puts "POWER RATIOS FAIL"
+    puts "POWER RATIOS FAIL at grade $grade"
     exit 1
 }
-puts "POWER RATIOS PASS"
+puts "POWER RATIOS PASS at grade $grade"
