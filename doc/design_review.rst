@@ -436,6 +436,105 @@ items in the sign-off run of release 1.2 (record ``runs/core_inset.rst``).
      - Held; the deck's draws over the edge windows are in the run record.
      - sign-off ``routing``, ``drc``
 
+Review of the 1 GHz grade
+=========================
+
+Release 2.0 closes the same block at 1 GHz as a drop-in for 1.2. The Grades section
+of the specification was reviewed after the first 1 GHz trial (RVT and LVT, no RTL
+change; record ``runs/grade_1ghz.rst``), from the requirements, this specification,
+the integration notes and that trial's placed, flow and sign-off timing reports, by
+working concrete cases through the grade with numbers. F1 to F9 are its cases; the
+faults that it showed carry their fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - FMA lanes at 1,000 ps: the worst lane paths are stage 1 (operand to
+       partial-product sum, 861.3 ps of data path), +39.4 ps at SS in the trial,
+       +215.9 ps at 850 MHz.
+     - none
+     - Held.
+     - sign-off ``slack`` of both grades
+   * - F2
+     - Pivot compare-and-select and its six-cycle loop: each step is a one-cycle
+       path with more than 49.9 ps at SS; nothing in the loop depends on the period.
+     - none
+     - Held.
+     - sign-off ``slack``, ``goals`` (``invert_block_cycles``)
+   * - F3
+     - Clock-gate enables that open in the cycle of their condition from a port
+       (the residual beat registers on ``residual_valid``, the result registers on
+       ``result_ready``) or across units (the apply unit's slot registers, on the
+       lane grant from the inverter's request queue) were not among the
+       specification's same-cycle enables. A gate sees its clock about 196 ps before
+       the reference register at SS, so the beat gate's enable has 249 ps from the
+       pin, not the 479 ps of a register input; +49.9 ps in the trial.
+     - medium
+     - The specification lists the three groups and their budget (Clock gating and
+       power). They close at both grades, so the RTL keeps them.
+     - sign-off ``slack`` (gating checks, every corner, both modes)
+   * - F4
+     - The integration notes counted the external delays from the mean clock
+       arrival at the port registers; sign-off counts them from the register
+       nearest the mean arrival of all registers at each corner, and the flow, with
+       both corners loaded, from one register for both. The flow's fast-corner
+       reference lay 10 to 12 ps after the fast mean, so the flow read input hold
+       that much better than sign-off: the second layout missed hold at FF on 11
+       pass-through inputs by up to 0.6 ps.
+     - high
+     - The flow moves the minimum input delays earlier by the gap before each hold
+       repair (``align_fast_port_reference``); the integration notes give
+       sign-off's reference. The port registers lie within 26.8 ps of the mean
+       (at SS; 50 ps allowed at 1 GHz).
+     - sign-off ``slack`` (hold at FF), ``clocks`` (port skew)
+   * - F5
+     - Pass-through across the macro field at 1 GHz: 381 ps inside for the input,
+       336 ps for the output and 850 ps for the hop; the input side read +53.2 ps in
+       the trial, the hop more.
+     - none
+     - Held.
+     - sign-off ``slack``
+   * - F6
+     - Hold at FF with LVT cells: +10.7 ps in the trial; every core port with a
+       0 ps minimum delay above +11.2 ps. The hold of the models without the port
+       driver is measured in the hand-off.
+     - none
+     - Held; see F4 for the second layout.
+     - sign-off ``slack``, hand-off ``liberty_check``
+   * - F7
+     - LVT cells rose from 3,027 to 13,744 and leakage does not scale with the
+       clock, so the 850 MHz grade binds the idle ratio; the limit is reached if an
+       LVT cell leaks about 12 times its RVT twin.
+     - none
+     - Measured on the 2.0 netlist: cell leakage at idle 20.7 uW (LVT 14.9 uW)
+       against 13.3 uW on 1.2's, a few hundredths of a point of the ratio; idle
+       10.8% and quarter rate 34.3% at 850 MHz, 10.8% and 35.8% at 1 GHz. Held.
+     - ``make check-power`` at both grades
+   * - F8
+     - Static drop at 3.53 mW a macro: 1.2's 1.55 and 1.59% scale to about 1.87%,
+       well inside 3%.
+     - none
+     - Held: sign-off reads 1.82% on VDD and 1.86% on VSS at the south queue pair.
+     - sign-off ``ir`` of the 1 GHz grade
+   * - F9
+     - Grades section: the 1 GHz budgets scale the 850 MHz external delays where
+       the requirements give absolute ones; the text called the clock tree and the
+       gates RVT where they are LVT, as in 1.2; the reset time of five edges, the
+       scan ports' functional budget, the 3 mW of the grid section, the 850 MHz
+       pass-through budgets (461 and 416 ps) and the stage at which SLVT gained 16 ps
+       were stale or wrong.
+     - low
+     - The 1 GHz budgets are the 1 GHz grade's limits and are kept. The text is
+       corrected in each place.
+     - none needed
+
 Shown on the layout
 ===================
 

@@ -471,7 +471,7 @@ the port flops.
 For ``reg_rst_n`` the same count of five edges applies in each clock, to the
 ``reg_clk`` flops and to the core-side half of the port. The acknowledge level
 also has to leave the ``reg_clk`` synchroniser before ``reg_reset`` falls. It is
-low five core edges (5.9 ns) after the fall and clears the two
+low five core edges (5.9 ns at 850 MHz, 5.0 ns at 1 GHz) after the fall and clears the two
 ``reg_clk`` stages, with one edge for metastability, within three ``reg_clk``
 edges after that, which is about 21 ns in all, or five ``reg_clk`` cycles.
 Both counts must hold on their own clock, so that the figure stays right when
@@ -530,7 +530,15 @@ units open the gates of the registers that capture them in the same cycle, where
 the memory latencies leave no cycle to spare: the working queue's macro request
 registers (the inverter's and extractor's write and read requests), the lanes'
 operand registers (the grant) and the reciprocal's operand register (its start).
-These sources are flop outputs or a gate or two behind them. The working queue's
+These sources are flop outputs or a gate or two behind them. Three more groups open
+in the cycle of their condition: the apply unit's slot registers, on the lane grant
+that starts or ends a slot (a cone that reaches back into the inverter's request
+queue), and two groups at the stream ports, the residual beat registers on
+``residual_valid`` and ``residual_ready`` and the result output registers on
+``result_ready``. A gate stands high in the tree and sees its clock up to about
+200 ps before the registers at the slow corner, so these enables have that much less
+of the period than a register's data input; the port-driven ones keep about 250 ps
+from the pin at 1 GHz. Sign-off times every gate's enable at each corner. The working queue's
 macros have their read and write clocks gated as well, each through its own gate
 beside the macro, opened by the registered read or write request that the macro
 samples on that edge (``ren_in``, ``wen_in``), so the macro sees a clock edge only
@@ -784,8 +792,8 @@ The table gives the 850 MHz grade; the 1 GHz grade's budgets follow in Grades.
    * - pass-through
      - west in, east out
      - 645 each way
-     - 460
-     - 415
+     - 461
+     - 416
    * - register port (5.0 ns)
      - south
      - 2,000 each way
@@ -821,13 +829,13 @@ hold cells and buffers of the pass nets stand just inside the fences.
      - time available (ps)
    * - west pin to stage 1
      - at most 8, plus the way to hold cells outside the fence
-     - 460 (381 at 1 GHz)
+     - 461 (381 at 1 GHz)
    * - stage 1 to stage 2
      - about 185
      - one cycle, about 1,026 (850 at 1 GHz)
    * - stage 2 to east pin
      - at most 8
-     - 415 (336 at 1 GHz)
+     - 416 (336 at 1 GHz)
 
 The pins alternate between M4 and M6 over 60 um of each side edge (y 5 to 65).
 At two-track spacing the 264 pins on M4 need 25.3 um (pitch 48 nm) and the 264
@@ -889,6 +897,11 @@ stricter picosecond.
      - 2.0 ns
      - 2,930
      - 2,885
+   * - scan ports in functional mode
+     - 352.8 ps (30%)
+     - 300 ps (30%)
+     - 630
+     - 585
    * - scan shift, 100 MHz
      - 30% of the period
      - 30% of the period
@@ -900,23 +913,30 @@ stricter picosecond.
      -
      -
 
+The inside figures take 35 ps of setup and 80 ps of clock-to-output as in Port
+budgets. The scan flops that stand at the ports are slower at the slow corner (up to
+about 145 ps from clock to QN and 52 ps of setup in the first trial's reports), which
+the sign-off timing counts in full.
+
 Unchanged between the grades, and so unchanged for the tile: the die, the core
 inset, every signal pin and the supply pins, the supply contract, the
 pass-through's two stages, and every cycle count seen at a port (the pivot
 column's six-cycle loop, inversion of an 8x8 block in at most 400 cycles at four
 lanes, apply in 64/``LANES`` cycles a block). The register clock and scan shift
-keep their periods. The netlist, GDS, timing models, constraints and power
-figures are new.
+keep their periods. The netlist, GDS, timing models, constraints, power figures
+and the clock insertion delays that the tile balances against are new.
 
-Threshold voltages. Flops, clock gates and the clock tree are RVT, and logic is
-RVT or LVT as synthesis and repair choose. SLVT is used only where a path needs
-it: the flow prints the cells of each flavour after every stage that can change
-flavours (synthesis, detailed placement, the tree's repair, global route's repair,
-the ECO stage, fill) and stops a stage whose SLVT share passes 35% of cells.
-A trial that allowed SLVT everywhere gained about 16 ps of setup at global route
-for about 7% SLVT cells, while RVT and LVT alone close 1 GHz, so the layout has no
-SLVT cell. LVT costs leakage, which counts against the idle ratio; the ratios are
-measured at both grades.
+Threshold voltages. Flops are RVT scan flops, which repair may size to LVT on a few
+late paths; the clock tree is built of LVT buffers and most clock gates end as LVT
+after repair, as in 1.2; logic is RVT or LVT as synthesis and repair choose. SLVT is
+used only where a path needs it: the flow prints the cells of each flavour after
+every stage that can change flavours (synthesis, detailed placement, the tree's
+repair, global route's repair, the ECO stage, fill) and stops a stage whose SLVT
+share passes 35% of cells. A trial that allowed SLVT everywhere gained nothing at
+global route and about 16 ps of setup after detailed routing, for about 7% SLVT
+cells, while RVT and LVT alone close 1 GHz, so the layout has no SLVT cell. LVT
+costs leakage, which counts against the idle ratio; the ratios are measured at both
+grades.
 
 Power at 1 GHz. The testbench takes the core period as ``+period_ns``, so the
 1 GHz grade's bench runs at 1.0 ns and its activity, the power of its three runs
@@ -1070,7 +1090,7 @@ Power grid and clock
 Signals route on M1 to M7. Power uses the M1 rails with M2 followpins and M9 straps,
 2.0 um wide every 6.0 um for each net (centres of VDD from x 3.5 um, of VSS from x 6.5 um), with
 via stacks down to the rails at each crossing and onto the macros' M4 supply pins.
-Static IR drop must stay within 3% per rail, with 3 mW for each of the eight SRAM
+Static IR drop must stay within 3% per rail, with 3 mW (3.53 mW at 1 GHz) for each of the eight SRAM
 macros. The tile feeds the block only at the ends of its straps on the die edges.
 
 The drop budget at full load is set by the working queue. Its current reaches it
