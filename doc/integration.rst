@@ -12,10 +12,10 @@ routed DEF, and the abstract LEF carries the same pin shapes.
 Hand-off views
 ==============
 
-The current release is 1.2. Its layout comes from the flow with the core one row
-inside the die at the north and south edges (see Outline and pins), and the flow writes
-every view of the package itself. The die, the ports, the signal pins and the supply
-contract are those of 1.1 (see Moving from 1.1 to 1.2).
+The current release is 2.0: one layout, closed at 1 GHz and signed off at both 1 GHz
+and 850 MHz, so the tile takes the same views in either part. The die, the core inset,
+the ports, the signal pins and the supply contract are those of 1.2 (see Moving from
+1.2 to 2.0), and the flow writes every view of the package itself.
 
 ``make handoff`` builds the package in ``build/handoff/`` from the final database, its
 views and the power runs of the testbench, and ``make signoff`` ends with it, after the
@@ -48,14 +48,14 @@ flow, the sign-off run and our own checks. The corners are SS, TT and FF.
    * - ``bjp_SS.spef``, ``bjp_TT.spef``, ``bjp_FF.spef``
      - parasitics of the routed database (the kit has one set of RC rules, so the
        three differ only in their names)
-   * - ``bjp_func_SS.sdc``, ``bjp_func_TT.sdc``, ``bjp_func_FF.sdc``,
-       ``bjp_shift_SS.sdc``, ``bjp_shift_TT.sdc``, ``bjp_shift_FF.sdc``
-     - constraints of both modes at each corner as the timer read them, standing
-       alone, with the port delays written as numbers against that corner's
+   * - ``bjp_func_1ghz_SS.sdc``, ``bjp_shift_1ghz_SS.sdc``, the same for TT and FF,
+       and the same for ``850mhz``
+     - constraints of both modes of each grade at each corner as the timer read them,
+       standing alone, with the port delays written as numbers against that corner's
        reference register (each file is read back alone and must time alike)
-   * - ``power.txt``
-     - power at idle, quarter rate and full load, by component and group, with the
-       pass-through apart and the two ratios
+   * - ``power_1ghz.txt``, ``power_850mhz.txt``
+     - power of each grade at idle, quarter rate and full load, by component and
+       group, with the pass-through apart and the two ratios
    * - ``liberty_check.txt``
      - the timing models, read as the tile reads them, against the routed database's
        timing, port group by port group and corner, with a pass line for 1 ps
@@ -263,12 +263,12 @@ clock pins of the registers and macros, and the tile's tree must allow for them.
      - insertion delay at the registers, SS
      - at the SRAM clock pins, SS
    * - ``core_clk``
-     - 1.176 ns
-     - 297.5 to 318.0 ps (skew 20.5 ps)
-     - 292.0 to 307.1 ps (inverse store), 286.8 to 331.4 ps (working queue)
+     - 1.0 ns (1 GHz) or 1.176 ns (850 MHz)
+     - 332.7 to 355.6 ps (skew 22.9 ps)
+     - 335.8 to 339.8 ps (inverse store), 347.3 to 371.1 ps (working queue)
    * - ``reg_clk``
      - 5.0 ns
-     - 99.4 to 102.7 ps (skew 3.2 ps)
+     - 99.2 to 104.7 ps (skew 5.6 ps)
      - none
 
 The clock uncertainty is 35 ps for setup and 8 ps for hold. Both resets are active
@@ -297,10 +297,13 @@ cover both.
 Port budgets
 ------------
 
-The external delays are those of the specification's limits. They count from the
-mean clock arrival at the block's port registers, and the hand-off constraints write
-them as numbers against the reference register that the timer picked at each
-corner. The inside budget is what is left in the block after the external delay, the
+The external delays are those of the specification's limits for each grade. They
+count from the mean clock arrival at the block's registers, taken at each corner as the
+register nearest that mean, and the hand-off constraints write them as numbers against
+that reference register. Sign-off also holds every port register to within 5% of the
+period of the mean; on release 2.0 they lie within 26.8 ps of it at SS, 22.3 ps at TT
+and 19.0 ps at FF, against 50 ps at 1 GHz (the inverse store's read-data registers
+are the farthest). The inside budget is what is left in the block after the external delay, the
 setup uncertainty and the flop's own setup or clock-to-output. Every input is driven
 by ``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF.
 
@@ -313,16 +316,26 @@ by ``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF.
      - external delay (ps)
      - inside, inputs (ps)
      - inside, outputs (ps)
-   * - ``csr_*``, ``residual_*``, ``result_*``
+   * - ``csr_*``, ``residual_*``, ``result_*``, 1 GHz
+     - ``core_clk``
+     - 451 in, 400 out
+     - 479
+     - 485
+   * - ``csr_*``, ``residual_*``, ``result_*``, 850 MHz
      - ``core_clk``
      - 530 in, 470 out
      - 576
      - 591
-   * - ``pass_in_*``, ``pass_out_*``
+   * - ``pass_in_*``, ``pass_out_*``, 1 GHz
+     - ``core_clk``
+     - 549 each way
+     - 381
+     - 336
+   * - ``pass_in_*``, ``pass_out_*``, 850 MHz
      - ``core_clk``
      - 645 each way
-     - 460
-     - 415
+     - 461
+     - 416
    * - ``reg_*``
      - ``reg_clk``
      - 2,000 each way
@@ -330,7 +343,8 @@ by ``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF.
      - 2,885
    * - ``scan_*``, functional mode
      - ``core_clk`` (``scan_out[7]`` on ``reg_clk``)
-     - 30% of the period (352.8, and 1,500 for ``scan_out[7]``)
+     - 30% of the period (300 at 1 GHz, 352.8 at 850 MHz, and 1,500 for
+       ``scan_out[7]``)
      -
      -
    * - every port, shift mode
@@ -343,7 +357,7 @@ Every input's minimum external delay is 0 ps, and every output's too. Hold at th
 ports is therefore closed inside the block against 0 ps, with the interface
 registers beside their pins and hold buffers in front of them. The tile must not
 deliver data to our pins earlier than its own clock edge, taken at the mean clock
-arrival at our port registers. The Liberty models carry this as hold constraints at
+arrival at our registers. The Liberty models carry this as hold constraints at
 the input pins against our clock pins, with our insertion delay included.
 
 ``csr_tag[31:30]`` are reserved and have no load inside the block, so they are
@@ -366,8 +380,10 @@ early and late, on the block instance, which overrides the global value::
     set_timing_derate -early 1.0 -cell_delay [get_cells u_bjp]
     set_timing_derate -late 1.0 -cell_delay [get_cells u_bjp]
 
-Read this way, the pair agrees with the routed block's own timing within 1 ps on
-every arc at SS, TT and FF (``liberty_check.txt``). Only the clock-to-output arcs
+Read this way, the pair of release 2.0 agrees with the routed block's own timing within
+0.77 ps on every arc at SS, TT and FF but one: the hold arc of ``residual_valid`` at TT
+asks 1.415 ps more than the routed block needs (the safe side), over the check's 1 ps
+bar, so that release's ``liberty_check.txt`` records a fail. Only the clock-to-output arcs
 differ between the two models, by the early and late derates, and the setup and hold
 arcs are the same in both, because they were taken from the derated paths inside the
 block.
@@ -403,64 +419,103 @@ runs have no cell delays. The ratios count the standard cells without the
 pass-through flops and the clock buffers that drive only them, and they leave the
 macros aside.
 
-The figures below are those of the hand-off's power report (``power.txt``) of
-release 1.2 (run record ``runs/handoff.rst``).
+The figures below are those of the hand-off's power reports of release 2.0,
+``power_1ghz.txt`` and ``power_850mhz.txt``: the same netlist, with the testbench run at
+each grade's period (run record ``runs/grade_1ghz.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 11 11 11 11 11 11
 
    * - figure (mW)
-     - idle
-     - quarter rate
-     - full load
+     - idle, 1 GHz
+     - quarter, 1 GHz
+     - full, 1 GHz
+     - idle, 850 MHz
+     - quarter, 850 MHz
+     - full, 850 MHz
    * - internal
-     - 11.148
-     - 13.170
-     - 18.920
+     - 13.294
+     - 15.858
+     - 22.623
+     - 11.306
+     - 13.379
+     - 19.240
    * - switching
-     - 0.935
-     - 2.454
-     - 6.748
+     - 1.163
+     - 3.072
+     - 7.973
+     - 0.989
+     - 2.515
+     - 6.781
    * - leakage
-     - 1.045
-     - 1.043
-     - 1.042
+     - 1.052
+     - 1.048
+     - 1.047
+     - 1.052
+     - 1.048
+     - 1.047
    * - clock tree
-     - 0.885
-     - 1.332
-     - 2.659
+     - 1.067
+     - 1.656
+     - 3.233
+     - 0.909
+     - 1.379
+     - 2.750
    * - registers
+     - 0.367
+     - 1.933
+     - 5.947
      - 0.313
-     - 1.573
-     - 5.101
+     - 1.563
+     - 5.059
    * - logic
-     - 0.228
-     - 1.616
-     - 5.470
+     - 0.270
+     - 2.059
+     - 6.565
+     - 0.232
+     - 1.661
+     - 5.584
    * - macros (estimate, Liberty only)
+     - 11.791
+     - 12.315
+     - 13.884
      - 10.181
      - 10.626
      - 11.961
    * - pass-through flops and their clock buffers, apart
-     - 1.520
-     - 1.520
-     - 1.520
+     - 2.014
+     - 2.014
+     - 2.014
+     - 1.713
+     - 1.713
+     - 1.713
    * - whole block
-     - 13.127
-     - 16.667
-     - 26.710
+     - 15.509
+     - 19.977
+     - 31.643
+     - 13.347
+     - 16.942
+     - 27.068
    * - counted in the ratios
-     - 1.426
-     - 4.522
-     - 13.229
+     - 1.704
+     - 5.648
+     - 15.745
+     - 1.454
+     - 4.603
+     - 13.394
    * - ratio to full load (at most 15% idle, 40% quarter rate)
      - 10.8%
-     - 34.2%
+     - 35.9%
+     -
+     - 10.9%
+     - 34.4%
      -
 
 The internal, switching and leakage rows are of the whole block. The drop analysis
-counts each macro at 3 mW more than its Liberty power, as the specification asks.
+counts each macro at 3.53 mW at 1 GHz (3 mW at 850 MHz) more than its Liberty power, as
+the specification asks; the drop is 1.82% on VDD and 1.86% on VSS at 1 GHz, 1.55% and
+1.59% at 850 MHz.
 
 Both SRAM macros have only a typical Liberty view, which serves every corner. Every
 macro power figure, in all three runs, is therefore an estimate, and so is every
@@ -468,6 +523,20 @@ timing path that starts or ends at a macro, at every corner (these are timed wit
 10% derate in place of 5%). Every port is registered beside its pin, so no port arc
 of the Liberty models passes through a macro.
 
+
+Moving from 1.2 to 2.0
+======================
+
+Nothing changes in placement, pins or supply: the die, the core inset, every signal
+pin, the 66 supply pins and the supply contract are those of 1.2, and
+``make check-pins`` and ``make check-views`` pass unchanged on the 2.0 layout. Every
+cycle count at the ports is unchanged, and the pass-through keeps its two stages. The
+block is laid out again inside them, so the tile takes new files: the netlist, the
+GDS, the LEF, the timing models and parasitics, the constraints of both grades and
+the power reports of both grades. The clock insertion delays are new (Clocks, resets
+and timing budgets), about 35 ps longer than 1.2's, and a tile that balanced its tree
+to 1.2 balances it again. At 1 GHz the external delays are the 1 GHz grade's (451,
+400 and 549 ps); at 850 MHz they are those of 1.2.
 
 Moving from 1.1 to 1.2
 ======================
@@ -513,8 +582,11 @@ The open items of the release are listed in the README and in the run record. Th
 points below concern integration.
 
 * The hold margin at the input ports rests on the ``BUFx2_ASAP7_75t_R`` driver of the
-  constraints. With it sign-off reads +12.0 ps at FF (``csr_tag[20]``; 1.0 read +5.1 ps).
-  The sessions that write the Liberty models time without the port driver and read
-  worst hold slacks of +24.1 ps at SS, +11.3 ps at TT and +2.5 ps at FF (1.0: +16.4,
-  +9.7 and +0.6 ps). A tile driver faster than that buffer must be timed with the
-  models.
+  constraints. With it sign-off reads +9.4 ps at FF on release 2.0 (``pass_in_data[199]``;
+  1.2 read +12.0 ps at an input port). The sessions that write the Liberty models time
+  without the port driver and read worst hold slacks of +21.95 ps at SS, +10.69 ps at TT
+  and -4.71 ps at FF (1.2: +24.1, +11.3 and +2.5 ps); the misses at FF are on
+  pass-through inputs into the west stage (``pass_in_data[261]`` and others, up to
+  4.7 ps). The models carry these hold constraints, so a tile that drives ``pass_in_*``
+  faster than that buffer sees the miss when it times with the models and must pad its
+  side of those nets.

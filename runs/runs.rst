@@ -217,3 +217,57 @@ the utilisation counts cells, taps and macros over the core.
      - 632 tracks
      - 0 judged markers
      - SIGNOFF PASS with the release bars, 30 checks, record 28 of 28; 50 minutes
+   * - 1 GHz trial, RVT and LVT (``grade_1ghz.rst``)
+     - ``3c9b4dc``
+     - placement, then GDS; sign-off slack and electrical at 1 GHz
+     - -23.7 ps placed, +39.4 ps sign-off
+     - -26.0 ps placed, 0
+     - +10.7 ps
+     - 570 tracks
+     - 0 router violations
+     - 52,514 cells; RVT 38,770, LVT 13,744
+   * - 1 GHz trial with SLVT allowed (``grade_1ghz.rst``)
+     - ``3c9b4dc``
+     - detailed route; ECO stage stopped after 55 minutes
+     - +44.9 ps (flow, routed)
+     - n/a
+     - +6.9 ps (flow)
+     - 47,537 tracks first, 5,197 after repair
+     - 10 to 20 router violations in each ECO round
+     - 6.8% SLVT (3,527 cells); not kept
+   * - ready select in the RTL (``grade_1ghz.rst``)
+     - ``11ee57b``
+     - GDS; sign-off slack and electrical at 1 GHz
+     - +47.9 ps
+     - 0
+     - -0.6 ps, 11 pass-through inputs
+     - not kept (build overwritten)
+     - 0 router violations
+     - the flow read +12.0 ps hold; cause: its fast-corner port reference
+   * - flow's hold against sign-off's reference (``grade_1ghz.rst``)
+     - ``845b2f6``
+     - GDS; sign-off slack and electrical at 1 GHz
+     - +47.1 ps
+     - 0
+     - +9.3 ps
+     - not kept (build overwritten)
+     - 0 router violations
+     - the ready select folded back by synthesis (275.8 ps from the pin)
+   * - ready select kept (``grade_1ghz.rst``)
+     - ``a00c19c``
+     - GDS; sign-off slack and electrical, then every group but the bench's, at 1 GHz
+     - +53.3 ps
+     - 0
+     - +9.4 ps
+     - 648 tracks
+     - 0 judged markers
+     - 7,950 um2, 58.2%; RVT 40,434, LVT 12,343, SLVT 0; 1,360 hold buffers; drop 1.82% / 1.86%
+   * - clean ``make signoff`` of 2.0 (``grade_1ghz.rst``)
+     - ``cdd2060``
+     - GDS, views, whole sign-off run of each grade, own checks at both grades, hand-off package
+     - +53.3 ps at 1 GHz, +162.6 ps at 850 MHz
+     - 0
+     - +9.4 ps
+     - 648 tracks
+     - 0 judged markers; 10 draws judged 210 of 273 windows
+     - 7,950 um2, 58.2%; SIGNOFF PASS for bjp_1ghz (29) and bjp (29); drop 1.82% / 1.86% at 1 GHz, 1.55% / 1.59% at 850 MHz; power ratios 10.8% / 35.8% at 1 GHz, 10.8% / 34.3% at 850 MHz

@@ -4,7 +4,8 @@ Dentex-BJP is the block-Jacobi preconditioner of one tile of a batched sparse-so
 accelerator. It takes a sparse matrix as a CSR stream, keeps the diagonal blocks of 1 to 8
 rows, inverts each block by Gauss-Jordan elimination with partial pivoting on four shared
 FP32 FMA lanes, and multiplies every inverse by the residual on each solver iteration. It is
-one flat block on ASAP7 at 850 MHz with fine-grained clock gating, about 50,000 cells and
+one flat block on ASAP7, closed at 1 GHz and signed off at both 1 GHz and 850 MHz on one layout,
+with fine-grained clock gating, about 50,000 cells and
 eight SRAM macros, and it carries the tile's 528-bit memory return bus across its outline on
 two flop stages.
 
@@ -16,80 +17,100 @@ keeps the review table. The run records are in [runs/](runs/).
 
 ## Targets and results
 
-All figures come from one `make signoff` on a clean checkout of commit `1aca527` (release
-1.2): the flow to GDS and the hand-off views, the whole sign-off run, which ended **SIGNOFF
-PASS** (29 checks), the project's own checks on the same final netlist and the hand-off
-package (71 minutes, exit 0). `signoff run signoff/bjp.toml --release` on that layout then
-ended **SIGNOFF PASS** with the release bars, 30 checks (records [runs/core_inset.rst](runs/core_inset.rst),
-[runs/handoff.rst](runs/handoff.rst) and [runs/runs.rst](runs/runs.rst), figures in
-[runs/signoff.csv](runs/signoff.csv)). The SRAM macros have only typical timing and power
-views, so every figure that touches them is an estimate. Release 1.0's figure stands beside
-each where it differs.
+Release 2.0 is one layout, closed at 1 GHz and signed off at both grades. All figures come
+from one `make signoff` on a clean checkout of commit `cdd2060`: the flow to GDS and the
+hand-off views, the whole sign-off run of each grade on the same layout
+(`signoff/bjp_1ghz.toml` and `signoff/bjp.toml`), the project's own checks at both
+frequencies on the same final netlist and the hand-off package with the constraints and
+power of both grades (156 minutes). The target exited 2: every step passed but the hand-off's own check of the timing models, which failed on one arc (see below), so the package's `liberty_check.txt` and `manifest.txt` were not written. Both sign-off runs ended
+**SIGNOFF PASS** (29 checks each). `signoff run --release` of each grade then ran on that layout (see Release 2.0). Records:
+[runs/grade_1ghz.rst](runs/grade_1ghz.rst), [runs/runs.rst](runs/runs.rst), figures in
+[runs/signoff.csv](runs/signoff.csv). The SRAM macros have only typical timing and power
+views, so every figure that touches them is an estimate. Release 1.2 (850 MHz, commit
+`1aca527`) stands beside each figure.
 
-| target | specification | measured | state |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns), 35 ps uncertainty | +53.0 ps worst slack, both modes (1.0: +75.8 ps) | met |
-| hold at FF | 8 ps uncertainty, 0 ps external minimum delay | +10.3 ps worst slack, both modes; +12.0 ps at an input port (1.0: +5.1 ps) | met |
-| register clock | 200 MHz, asynchronous | met in both modes | met |
-| slew, capacitance | 320 ps, Liberty limits | 0 pins over at every corner | met |
-| port budgets, drive and load | as the locked limits give them | sdc, constrained and clocks checks pass; port skew 15.3 ps | met |
-| static IR drop | at most 3% per rail, 3 mW per SRAM, fed at the strap ends | 1.55% VDD (10.9 mV), 1.59% VSS (11.1 mV) (1.0: 1.53%, 1.57%) | met |
-| DRC | the kit's deck | 0 judged markers on each of 13 draws, which judged 220 of 273 windows, 32 of the 42 along the north and south edges ([runs/core_inset.rst](runs/core_inset.rst)) | met where judged |
-| routing, grid, LVS | no marker, every supply pin connected | pass | met |
-| scan | 8 chains, shift at 100 MHz | 8 chains of 1,548 flops, shift simulated through each | met |
-| apply throughput | 64/lanes cycles per 8x8 block | 16 cycles at 4 lanes (32 at 2 lanes, 8 at 8 lanes in the lane runs) | met |
-| inversion | at most 400 cycles per 8x8 block at four lanes | 326 cycles | met |
-| size | about 50,000 cells | 42,460 synthesized, 52,375 placed without fill and taps | met |
-| outline | frozen at 465 rows by 3,721 sites (25,228 um2) | die 200.934 x 125.55 um, core 463 rows inside it; 54.7% at the floorplan, 58.2% final | met |
-| SLVT share | at most 35% of cells | 0.0% | met |
-| idle power | at most 15% of full load | 1.434 mW, 10.7% of 13.345 mW (1.0: 13.3%) | met |
-| quarter-rate power | at most 40% of full load | 4.557 mW, 34.1% (1.0: 36.0%) | met |
-| equivalence, crossings, gate-level simulation, coverage, mutants, faults | pass | pass; 100% lines, 99.5% branches, 30 of 30 mutants of this run's draw, 6 of 6 planted faults caught | met |
-| views inside the die (own check) | every shape, pin and blockage inside the die | DEF, LEF and GDS: no shape outside, strict | met |
-| supply pins (own check) | exactly the contract's straps | 33 M9 straps per net in DEF and LEF, y 0 to 125.55 um | met |
-| pins as in 1.1 (own check) | die, ports, signal pins and order, supply pins | all 1,672 pins (1,736 shapes) equal to the table of the 1.1 DEF, in DEF and LEF | met |
-| timing models | every arc as routed timing, within about 1 ps | within 0.8 ps at SS, TT and FF, read as a late and early pair with no further derate | met |
+| target | limit | 2.0 at 1 GHz | 2.0 at 850 MHz | 1.2 at 850 MHz | state |
+|---|---|---|---|---|---|
+| setup at SS 0.63 V 100 C | 1.0 ns / 1.176 ns, 35 ps uncertainty | +53.3 ps (FMA stage 1) | +162.6 ps (a pass-through input) | +53.0 ps | met |
+| hold at FF | 8 ps uncertainty, 0 ps external minimum delay | +9.4 ps (a pass-through input) | +9.4 ps | +10.3 ps | met |
+| register clock, scan shift | 200 MHz, 100 MHz | met in both modes | met in both modes | met | met |
+| slew, capacitance | 320 ps, Liberty limits | 0 pins over at every corner | 0 pins over | 0 pins over | met |
+| port budgets, drive and load | locked limits of each grade (451/400/549 ps at 1 GHz, 530/470/645 ps at 850 MHz) | sdc, constrained and clocks pass; port skew 26.8 ps (at most 50) | port skew 26.8 ps (at most 58.8) | port skew 15.3 ps | met |
+| gating enables ahead of their clock gates | timed at every corner | met; worst port-driven enable +114 ps (flow) | met | met | met |
+| static IR drop | at most 3% per rail, fed at the strap ends | 1.82% VDD, 1.86% VSS at 3.53 mW a macro | 1.55%, 1.59% at 3.0 mW | 1.55%, 1.59% | met |
+| DRC | the kit's deck | 0 judged markers on the sign-off draw and nine seed draws (210 of 273 windows judged in all, 14 of 21 on the south edge and 18 of 21 on the north edge) | same layout | 0 judged, 220 of 273 windows | met where judged |
+| routing, grid, LVS, antenna | no marker; the kit has no antenna rules | pass | pass | pass | met |
+| scan | 8 chains, shift at 100 MHz | 8 chains of 1,548 flops, shift simulated through each | same netlist | same | met |
+| apply throughput | 64/lanes cycles per 8x8 block | 16 cycles at 4 lanes (32 at 2, 8 at 8 in the lane runs) | 16 | 16 | met |
+| inversion | at most 400 cycles per 8x8 block at four lanes | 326 cycles | 326 | 326 | met |
+| size | about 50,000 cells | 43,303 synthesized, 52,777 placed without fill and taps | same | 42,460, 52,375 | met |
+| outline and pins | 465 rows by 3,721 sites (25,228 um2), pins of 1.2 | unchanged; `make check-pins` and `make check-views` pass | same | same | met |
+| utilisation | (the floorplan's) | 58.2% final | same | 58.2% | met |
+| SLVT share | at most 35% of cells | 0.0%; RVT 40,434, LVT 12,343 cells | same | 0.0%; RVT 49,348, LVT 3,027 | met |
+| idle power | at most 15% of full load | 1.708 mW, 10.8% of 15.878 mW | 1.457 mW, 10.8% of 13.507 mW | 10.7% | met |
+| quarter-rate power | at most 40% of full load | 5.686 mW, 35.8% | 4.634 mW, 34.3% | 34.1% | met |
+| equivalence, crossings, gate-level simulation, coverage, mutants, faults | pass | pass; 100% lines, 99.5% branches, 30 of 30 mutants of this run's draw, 6 of 6 planted faults caught | pass, the same figures (bench at 1.176 ns) | pass | met |
+| hold buffers | (reported) | 1,360 | same | 1,322 | |
+| timing models (own check) | every arc as routed timing, within 1 ps | 0.77 ps at SS, 0.76 ps at FF; at TT the hold arc of `residual_valid` is 1.415 ps pessimistic (model 169.400, flat 167.985 ps), every other arc within 0.66 ps | same models | within 0.8 ps | missed by 0.4 ps on one arc |
 
 The floorplan above is of this layout: the inverse store on the core's south edge in the
 middle, the working queue split into a pair at the south edge and a pair at the north edge of
-the west column, and the pass-through flops fenced at the side edges. The core stands one row
-inside the die at the north and south edges. The drop map is
+the west column, and the pass-through flops fenced at the side edges, with the core one row
+inside the die at the north and south edges, all as in 1.2. The drop map at 1 GHz is
 [runs/drop_map.png](runs/drop_map.png).
 
 
 ## What is closed and what is open
 
-Release 1.2 is signed off: the whole sign-off run passed, the release run passed, and the
-project's own checks passed, the strict outline check of the views among them.
-[signoff/pending](signoff/pending) is empty. The setup loss against 1.0 (+53.0 against
-+75.8 ps) is one port path, from `residual_valid` on the north edge through the apply unit's
-block-boundary logic to its ready register, whose data path came out 67 ps longer on the new
-placement; the lanes read +72.5 ps as before (see [runs/core_inset.rst](runs/core_inset.rst)).
-A queue macro's clock gate held open, which changes only power, fails the testbench, since the
-macro model judges every clock edge against its enable. The lane stages, the queue's read-data
-gates and every gated clock edge are held by checks bound into the RTL in the testbench runs at
-2, 4 and 8 lanes (`make test-lanes`, in CI), and sign-off plants six faults, each of which
-must be caught ([runs/mutants.rst](runs/mutants.rst)). The static drop was closed at its cause
-in release 1.0 ([runs/grid_trials.rst](runs/grid_trials.rst)): the queue pairs stand at opposite
-edges, so no strap carries two macros' current, and the queue macros' clocks are gated by their
-requests.
+Release 2.0 is signed off at both grades: both whole sign-off runs ended SIGNOFF PASS and every own check passed at both frequencies. One own check of the hand-off fails: the TT timing model's hold arc at `residual_valid` is 1.415 ps more pessimistic than the routed block's timing, over the check's 1 ps bar (the model errs on the safe side for the tile; the cause was not found in this release). It stays in as a listed miss, and with it the package lacks its model check report and manifest; the other 28 files are built. [signoff/pending](signoff/pending)
+is empty. 1 GHz closed with RVT and LVT cells and no SLVT: the first trial, with the 1.2
+floorplan and RTL, already passed sign-off's timing at 1 GHz (+39.4 ps), and a trial with
+SLVT allowed gained about 16 ps for 7% SLVT cells, so SLVT was left out; the flow prints the
+cells of each flavour after every stage and stops above 35% SLVT. Two changes followed, each
+from a report:
 
-The RTL is frozen except for the queue clock gates of commit `21c63d1` and the lane-count
-define of commit `1aca527`, which changes nothing at four lanes; the die is fixed at
-200.934 x 125.55 um (465 rows by 3,721 sites), and the core is 463 rows inside it.
+* `residual_valid` reached the apply unit's ready flop through eight cells of the input-parse
+  next state (493.5 ps of data path in 1.2). The ready flop's next value is now formed from
+  registered state for both values of the port, which only selects between them; the two arms
+  are kept nets, since synthesis folded them back. The path is now 209 ps from the pin.
+* With both corners loaded the flow took the port delays' reference register from a compromise
+  between the corners, 10 to 12 ps later at FF than sign-off's, so a layout passed hold in the
+  flow and missed by 0.6 ps at sign-off on 11 pass-through inputs. The flow now moves the
+  minimum input delays by that gap before each hold repair.
 
-Known weaknesses: hold at the fast corner is thin (+10.3 ps in sign-off), with 1,322 hold
-buffers. The kit's DRC deck judges a draw of 55 of the 273 windows; 13 draws on this layout judged
-220, and 10 of the 42 windows along the north and south edges were never drawn (over the
-store and north queue macros and the sparse south end of the east column), as on 1.1's layout
-([runs/core_inset.rst](runs/core_inset.rst)).
+The review of the grade ([doc/design_review.rst](doc/design_review.rst), F1 to F9) found the
+port-driven and cross-unit clock-gate enables missing from the specification's list of
+same-cycle enables (they keep about 250 ps from the pin at 1 GHz and close at both grades),
+the port reference above, and stale text; each is fixed in the specification, the integration
+notes or the flow.
+
+Known weaknesses: hold at the fast corner is thin (+9.4 ps), on the pass-through inputs. The
+clock insertion delay is about 35 ps longer than 1.2's, so a tile balanced to 1.2 balances
+again. The kit's DRC deck judges a draw of 55 of the 273 windows; ten draws on this layout judged 210, and 10 of the 42 windows along the north and south edges were never drawn (south 6, 10, 14, 15, 17, 18, 19 and north 2, 4, 6: over the store and north queue macros and the sparse south end of the east column), as on 1.2's layout.
 Equivalence is proved on a copy of the netlist in which every QN-only flop is turned to store
 its data as the RTL does, and the copy's fidelity rests on the cell functions and that script.
-At seeds 1 to 3 the sign-off's mutant check still leaves 13 survivors, because it simulates a
-flattened netlist and sees only ports and macro pins; the lane runs catch five of them, and the
-other eight change power, timing that the specification leaves free, or outputs that it leaves
-undefined ([runs/mutants.rst](runs/mutants.rst)). Line 420 of the apply unit survives at every
-lane count, since its group index never exceeds the last group.
+The sign-off mutant check simulates a flattened netlist and sees only ports and macro pins; at
+seeds 1 to 3 on 1.2 it left 13 survivors, of which the lane runs catch five, and line 420 of
+the apply unit survives at every lane count ([runs/mutants.rst](runs/mutants.rst)); the mutants
+were not drawn again for 2.0 beyond the sign-off run's own draw. The testbench is frozen for
+this release; no new weakness of it showed in this release's runs, and the survivors above
+stand.
+
+## Release 2.0
+
+The tile's next part runs at 1 GHz. Release 2.0 is a drop-in for 1.2: the die, the core inset,
+the signal pins (`flow/pins.tsv`), the supply contract, the pass-through's two stages and every
+cycle count at the ports are unchanged, and the tile takes a new netlist, GDS, LEF, timing
+models, parasitics, constraints and power reports
+([doc/integration.rst](doc/integration.rst), Moving from 1.2 to 2.0). The grade is one
+setting of the constraints (`constraints/bjp_grade.sdc`): the 1 GHz budgets keep each
+core-clock port's 850 MHz share of the period (451, 400 and 549 ps). The flow builds at
+1 GHz; `signoff/bjp_1ghz.toml` (limits `signoff/bjp_1ghz.limits.toml`, bench at 1.0 ns from
+`design_1ghz.json`, generated by `make design-grades`) and `signoff/bjp.toml` judge the same
+`build/final`. The package in `build/handoff/` holds, besides 1.2's files, the constraints of
+both modes of both grades at each corner (`bjp_MODE_GRADE_CORNER.sdc`) and a power report of
+each grade (`power_1ghz.txt`, `power_850mhz.txt`); the timing models do not depend on the
+period and are checked under the 1 GHz constraints.
 
 ## Release 1.2
 
@@ -106,7 +127,8 @@ table generated from the 1.1 DEF (`flow/pins.tsv`). The change was reviewed befo
 run (cases E1 to E14 in [doc/design_review.rst](doc/design_review.rst)), which found that the
 rows had to be flipped to keep every rail's net.
 
-One `make signoff` on a clean checkout of commit `1aca527` ended **SIGNOFF PASS** (29 checks)
+It rebuilds with `git checkout 1aca527 && make signoff`. One `make signoff` on a clean
+checkout of that commit ended **SIGNOFF PASS** (29 checks)
 with every own check passing and the package built, and `signoff run signoff/bjp.toml
 --release` on that layout ended **SIGNOFF PASS** with the release bars (30 checks passed,
 including the record check of all 28 figures against [runs/signoff.csv](runs/signoff.csv), 50
@@ -133,7 +155,7 @@ Release 1.1 is the layout of release 1.0 after a metal-only ECO, so a tile that 
 1.0 keeps its placement (record [runs/metal_eco.rst](runs/metal_eco.rst)). It rebuilds from
 its own commit: `git checkout 1c0852f && make signoff` builds 1.0, applies the ECO, signs off
 both and leaves the 1.1 package in `build/handoff_1.1/`. The ECO's files named below exist at
-that commit; the head builds release 1.2 alone. Its figures stay in
+that commit; the head builds release 2.0 alone. Its figures stay in
 [runs/signoff.csv](runs/signoff.csv) under the name `bjp-eco`. It mends three
 faults of the 1.0 hand-off views. The M9 supply straps reached up to 40 nm past the north and
 south edges, and now end on them. The supply pins of the DEF and LEF also held 18 nm squares
@@ -206,30 +228,35 @@ The integration notes for the tile are [doc/integration.rst](doc/integration.rst
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-check,
-the functional sign-off (lock, design, bench and mutants), the testbench runs at 2, 4 and 8
-lanes with the clock-gating checks (`make test-lanes`), the flow through global placement with
-its stops on unconstrained endpoints, unmatched constraints, illegal macros and open supply
-pins, equivalence of that netlist with the RTL, the early sign-off run on the placed DEF and
-the floorplan check.
+a check that `design_1ghz.json` is what `design.json` gives at 1 GHz, the functional sign-off
+of the 1 GHz grade (lock, design, bench at 1.0 ns, coverage and mutants), the testbench runs
+at 2, 4 and 8 lanes with the clock-gating checks (`make test-lanes`), the flow through global
+placement at 1 GHz with its stops on unconstrained endpoints, unmatched constraints, illegal
+macros and open supply pins, equivalence of that netlist with the RTL, the early sign-off runs
+of both grades on the placed DEF and the floorplan check.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the timing views
 (`make backend`), writes the feed points of the drop analysis from the final DEF (`make
-power-sources`), runs the whole sign-off (`signoff/bjp.toml`) in both modes at the slow,
-typical and fast corners and records its figures in `runs/signoff.csv`. Beside it it runs the
+power-sources`), runs the whole sign-off of each grade (`signoff/bjp_1ghz.toml`, then
+`signoff/bjp.toml`) in both modes at the slow, typical and fast corners and records its
+figures in `runs/signoff.csv`. Beside it it runs the
 project's own checks (`make checks`): scan shift through every chain, the four-state check
-that no control output is unknown after reset, the idle and quarter-rate power ratios, the
-SLVT share, the utilisation, and the views against the die, the supply contract and the 1.1
+that no control output is unknown after reset, the idle and quarter-rate power ratios at
+1 GHz and at 850 MHz, the SLVT share with cells and area by threshold voltage, the utilisation, and the views against the die, the supply contract and the 1.1
 pin table (`make check-views`). It ends by building the hand-off package (`make handoff`).
 Each step runs even when an earlier one fails, and the target fails if any did. The block is
-one flat level, so flat timing across a hierarchy does not apply. `make pictures` draws the
+one flat level, so flat timing across a hierarchy does not apply. `make timing` and
+`make timing-final` give the worst setup by path class on the placed and on the final
+database. `make pictures` draws the
 floorplan and the drop map of `runs/`, `make report-region-density` the densities of the
 floorplan's regions, and `scripts/drc_windows.py` lists the windows that the deck's draws
 judged.
 
 The flow needs these installed tools:
 
-* `signoff`, the project's sign-off command, configured in `signoff/bjp.toml` with
-  `signoff/bjp_common.toml` and the locked limits in `signoff/bjp.limits.toml`,
+* `signoff`, the project's sign-off command, configured in `signoff/bjp_1ghz.toml` and
+  `signoff/bjp.toml` with `signoff/bjp_common.toml` and the locked limits in
+  `signoff/bjp_1ghz.limits.toml` and `signoff/bjp.limits.toml`,
 * the synthesis, layout, simulation and equivalence tools named in [tools/](tools/README.rst),
 * OpenROAD and OpenSTA (pictures, reports, power), KLayout with its Python module (GDS merge),
   Verilator, Python 3, and the ASAP7 platform of the OpenROAD flow scripts under `$FLOW_HOME`.
