@@ -221,3 +221,14 @@ The sign-off draw of the clean run and ``--seed`` draws 1 to 9 on the same layou
 and 18 of 21 on the north edge. Never judged along the edges: south 6, 10, 14, 15, 17, 18
 and 19, north 2, 4 and 6 (over the store and north queue macros and the sparse south end
 of the east column).
+
+Release runs
+------------
+
+On the clean run's layout, after it: ``signoff run signoff/bjp_1ghz.toml --release``::
+
+    PASS  faults       6 of 6 items passed, 502 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS bjp_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+(65 minutes). ``signoff run signoff/bjp.toml --release`` followed it.
