@@ -215,11 +215,12 @@ without the port driver, read hold at FF of -4.71 ps on pass-through inputs
 Deck draws
 ----------
 
-The sign-off draw of the clean run and ``--seed`` draws 1 to 9 on the same layout
+The sign-off draw of the clean run and ``--seed`` draws 1 to 12 on the same layout
 (``signoff run signoff/bjp_1ghz.toml --only drc --seed N``) all had 0 judged markers.
-``scripts/drc_windows.py`` over the ten: 210 of 273 windows, 14 of 21 on the south edge
-and 18 of 21 on the north edge. Never judged along the edges: south 6, 10, 14, 15, 17, 18
-and 19, north 2, 4 and 6 (over the store and north queue macros and the sparse south end
+``scripts/drc_windows.py`` over the thirteen: 221 of 273 windows, 14 of 21 on the south
+edge and 19 of 21 on the north edge (after ten draws: 210, 14 and 18; draws 10 to 12 added
+eleven windows, north 6 among them). Never judged along the edges: south 6, 10, 14, 15, 17,
+18 and 19, north 2 and 4 (over the store and north queue macros and the sparse south end
 of the east column).
 
 Release runs

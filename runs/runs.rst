@@ -269,7 +269,7 @@ the utilisation counts cells, taps and macros over the core.
      - 0
      - +9.4 ps
      - 648 tracks
-     - 0 judged markers; 10 draws judged 210 of 273 windows
+     - 0 judged markers; 13 draws judged 221 of 273 windows
      - 7,950 um2, 58.2%; SIGNOFF PASS for bjp_1ghz (29) and bjp (29); drop 1.82% / 1.86% at 1 GHz, 1.55% / 1.59% at 850 MHz; power ratios 10.8% / 35.8% at 1 GHz, 10.8% / 34.3% at 850 MHz
    * - release run of 2.0 at 1 GHz (``grade_1ghz.rst``)
      - ``cdd2060``

@@ -38,7 +38,7 @@ views, so every figure that touches them is an estimate. Release 1.2 (850 MHz, c
 | port budgets, drive and load | locked limits of each grade (451/400/549 ps at 1 GHz, 530/470/645 ps at 850 MHz) | sdc, constrained and clocks pass; port skew 26.8 ps (at most 50) | port skew 26.8 ps (at most 58.8) | port skew 15.3 ps | met |
 | gating enables ahead of their clock gates | timed at every corner | met; worst port-driven enable +114 ps (flow) | met | met | met |
 | static IR drop | at most 3% per rail, fed at the strap ends | 1.82% VDD, 1.86% VSS at 3.53 mW a macro | 1.55%, 1.59% at 3.0 mW | 1.55%, 1.59% | met |
-| DRC | the kit's deck | 0 judged markers on the sign-off draw and nine seed draws (210 of 273 windows judged in all, 14 of 21 on the south edge and 18 of 21 on the north edge) | same layout | 0 judged, 220 of 273 windows | met where judged |
+| DRC | the kit's deck | 0 judged markers on the sign-off draw and twelve seed draws (221 of 273 windows judged in all, 14 of 21 on the south edge and 19 of 21 on the north edge) | same layout | 0 judged, 220 of 273 windows | met where judged |
 | routing, grid, LVS, antenna | no marker; the kit has no antenna rules | pass | pass | pass | met |
 | scan | 8 chains, shift at 100 MHz | 8 chains of 1,548 flops, shift simulated through each | same netlist | same | met |
 | apply throughput | 64/lanes cycles per 8x8 block | 16 cycles at 4 lanes (32 at 2, 8 at 8 in the lane runs) | 16 | 16 | met |
@@ -86,7 +86,7 @@ notes or the flow.
 
 Known weaknesses: hold at the fast corner is thin (+9.4 ps), on the pass-through inputs. The
 clock insertion delay is about 35 ps longer than 1.2's, so a tile balanced to 1.2 balances
-again. The kit's DRC deck judges a draw of 55 of the 273 windows; ten draws on this layout judged 210, and 10 of the 42 windows along the north and south edges were never drawn (south 6, 10, 14, 15, 17, 18, 19 and north 2, 4, 6: over the store and north queue macros and the sparse south end of the east column), as on 1.2's layout.
+again. The kit's DRC deck judges a draw of 55 of the 273 windows; thirteen draws on this layout judged 221, and 9 of the 42 windows along the north and south edges were never drawn (south 6, 10, 14, 15, 17, 18, 19 and north 2, 4: over the store and north queue macros and the sparse south end of the east column), as on 1.2's layout.
 Equivalence is proved on a copy of the netlist in which every QN-only flop is turned to store
 its data as the RTL does, and the copy's fidelity rests on the cell functions and that script.
 The sign-off mutant check simulates a flattened netlist and sees only ports and macro pins; at
