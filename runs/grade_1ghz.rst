@@ -232,4 +232,10 @@ On the clean run's layout, after it: ``signoff run signoff/bjp_1ghz.toml --relea
     PASS  record       28 of 28 items passed, 0 s
     SIGNOFF PASS bjp_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-(65 minutes). ``signoff run signoff/bjp.toml --release`` followed it.
+(65 minutes). Then ``signoff run signoff/bjp.toml --release``::
+
+    PASS  faults       6 of 6 items passed, 366 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS bjp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+(60 minutes).

@@ -280,3 +280,12 @@ the utilisation counts cells, taps and macros over the core.
      - 648 tracks
      - 0 judged markers
      - SIGNOFF PASS with the release bars, 30 checks, record 28 of 28; 65 minutes
+   * - release run of 2.0 at 850 MHz (``grade_1ghz.rst``)
+     - ``cdd2060``
+     - ``signoff run signoff/bjp.toml --release``
+     - +162.6 ps
+     - 0
+     - +9.4 ps
+     - 648 tracks
+     - 0 judged markers
+     - SIGNOFF PASS with the release bars, 30 checks, record 28 of 28; 60 minutes

@@ -23,7 +23,7 @@ hand-off views, the whole sign-off run of each grade on the same layout
 (`signoff/bjp_1ghz.toml` and `signoff/bjp.toml`), the project's own checks at both
 frequencies on the same final netlist and the hand-off package with the constraints and
 power of both grades (156 minutes). The target exited 2: every step passed but the hand-off's own check of the timing models, which failed on one arc (see below), so the package's `liberty_check.txt` and `manifest.txt` were not written. Both sign-off runs ended
-**SIGNOFF PASS** (29 checks each). `signoff run signoff/bjp_1ghz.toml --release` on that layout then ended **SIGNOFF PASS** with the release bars (30 checks, record 28 of 28, 65 minutes); the release run of the 850 MHz grade is reported in Release 2.0. Records:
+**SIGNOFF PASS** (29 checks each). `signoff run signoff/bjp_1ghz.toml --release` on that layout then ended **SIGNOFF PASS** with the release bars (30 checks, record 28 of 28, 65 minutes); `signoff run signoff/bjp.toml --release` then ended **SIGNOFF PASS** too (30 checks, record 28 of 28, 60 minutes). Records:
 [runs/grade_1ghz.rst](runs/grade_1ghz.rst), [runs/runs.rst](runs/runs.rst), figures in
 [runs/signoff.csv](runs/signoff.csv). The SRAM macros have only typical timing and power
 views, so every figure that touches them is an estimate. Release 1.2 (850 MHz, commit
@@ -114,8 +114,8 @@ period and are checked under the 1 GHz constraints.
 
 Release runs on the layout of the clean run: `signoff run signoff/bjp_1ghz.toml --release`
 ended **SIGNOFF PASS** (30 checks, record 28 of 28 against the clean run's figures, 65
-minutes).`signoff run signoff/bjp.toml --release` was started after it; its result is in
-[runs/grade_1ghz.rst](runs/grade_1ghz.rst) once it ends.
+minutes).`signoff run signoff/bjp.toml --release` ended **SIGNOFF PASS** (30 checks, record 28 of 28,
+60 minutes).
 
 ## Release 1.2
 
