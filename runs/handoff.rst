@@ -219,3 +219,95 @@ and full load, and ratios of 10.8% and 34.2%. Manifest excerpt::
     c8e68792595384f0d7378f4de46ce2075cba21d60d1e36d0ed35766054bdd4fe  bjp_SS_late.lib
 
 The changed file is the record of the run's own figures, which ``--record`` writes.
+
+Package of release 2.0.1
+========================
+
+Release 2.0's clean ``make signoff`` of ``cdd2060`` built every file of the package but
+the model check's report and the manifest. Its ``liberty_check.txt.new`` ended::
+
+    SS, model as written: largest difference +0.766 ps, clock-to-output late of pass_out_data[2] (model 603.034, flat 602.268)
+    TT, model as written: largest difference +1.415 ps, hold of residual_valid (model 169.400, flat 167.985)
+    FF, model as written: largest difference +0.763 ps, hold of residual_valid (model 137.470, flat 136.707)
+    FAIL: differences beyond 1 ps at 1 of 3 corners, 0 arcs on one side only
+
+Cause of the TT hold arc of ``residual_valid``
+----------------------------------------------
+
+The inputs of that run were timed again in sessions of their own: the flat side in the
+timer with the hand-off netlist, ``bjp_TT.spef`` and the check's flat constraints, and
+the model side in the layout tool from ``final/bjp.odb`` with the corner's copy of the
+constraints and the same SPEF, as ``flow/handoff.tcl`` writes the model.
+
+The candidates, with their numbers:
+
+* Slew and load indices. The check times the arc from an ideal port: 0 ps of slew at
+  ``residual_valid`` and at ``core_clk``, on both sides. The operating point is the
+  table's first entry, so no index is looked up between points. The model's
+  ``hold_rising`` table of ``residual_valid``, falling data (rows: clock slew 0, 5 and
+  10 ps; columns: data slew 0, 5 and 10 ps)::
+
+      fall_constraint(template_18) {
+       values("169.4,167.99,166.58,...",\
+       "170.79,169.38,167.97,...",\
+       "172.16,170.75,169.34,...",
+
+  and for rising data the first entry is 160.12. The model reads 169.400 at (0, 0),
+  which is the figure of the check. Ruled out.
+* Interpolation on the apply unit's select with two kept nets. There is none at the
+  first entry; the value is the writer's own timing, rounded to 0.01 ps (below).
+  Ruled out.
+* The TT corner's derate or parasitics. Both sides read the same SPEF and the same 5%
+  derates. On the stages that both paths share, the two sessions agree within 0.03 ps a
+  stage (``input9358`` 13.253 against 13.233 ps, ``remap12572`` 14.186 against
+  14.184 ps) and on the clock path within 0.09 ps (237.848 against 237.761 ps at the
+  clock pin of ``u_apply.input_active``). Ruled out.
+* The reference. Both sides time from the port with 0 delay against the ideal edge of
+  ``core_clk`` at its pin. A model written again in a new session from the same
+  database gives 169.40 again. Ruled out.
+
+The model's value comes from another endpoint than the flat side's worst. In the
+writer's session the worst hold from falling ``residual_valid`` ends at
+``u_apply.input_active`` through the apply unit's ``_74830_`` (AOI321xp33), whose
+inputs A2 and B2 carry one signal: ``net11081`` to B2, and its complement through
+``rebuffer11366`` to A2. The layout tool times inputs that carry one signal as
+switching together, which shortens the gate's early delay; the timer of sign-off, and
+of the tile, times them one by one. The layout tool's early delay calculation of the arc
+(B2 rising, Y falling; its lines are in ``tools/README.rst``) looks up 15.377 ps in the
+table at 16.84 ps of input slew and 0.7265 fF, then takes 6.274 ps off the delay and
+4.588 ps off the slew for the two inputs.
+
+The path in the writer's session (layout tool), falling ``residual_valid``::
+
+     1    3.184   16.821   11.688   61.864 ^ rebuffer11236/Y (INVx2_ASAP7_75t_L)
+                  16.840    0.301   62.165 ^ _74830_/B2 (AOI321xp33_ASAP7_75t_L)
+     1    0.728   16.733    7.788   69.952 v _74830_/Y (AOI321xp33_ASAP7_75t_L)
+                  16.733    0.060   70.013 v u_apply.input_active$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                                    70.013   data arrival time
+                  12.220    0.893  237.848 ^ u_apply.input_active$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                            1.561  239.408   library hold time
+                                  -169.395   slack (VIOLATED)
+
+and the same path in the timer that the check's flat side and sign-off use::
+
+     1    3.184   16.821   11.686   61.827 ^ rebuffer11236/Y (INVx2_ASAP7_75t_L)
+                  16.839    0.301   62.128 ^ _74830_/B2 (AOI321xp33_ASAP7_75t_L)
+     1    0.728   19.555   13.748   75.875 v _74830_/Y (AOI321xp33_ASAP7_75t_L)
+                  19.556    0.060   75.936 v u_apply.input_active$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                                    75.936   data arrival time
+                  12.167    0.893  237.761 ^ u_apply.input_active$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                            0.694  238.454   library hold time
+                                  -162.519   slack (VIOLATED)
+
+The gate's delay differs by 5.96 ps (6.27 ps less 5% derate) and its slew moves the
+register's hold time by 0.87 ps, so the writer reads 169.395 ps at ``input_active``
+where the flat timing reads 162.519 ps. The flat side's worst is then another register,
+``u_apply.beat_valid`` at 167.985 ps, through ``_72337_`` (NOR2x1p5, one input from
+the signal). The same reduction is the +0.763 ps of ``residual_valid`` at FF and its
++0.170 ps at SS, where the gap to the next register is smaller. The gate came with
+2.0's change to the apply unit, which forms ``residual_ready`` and the input state
+from registered state for both values of ``residual_valid``.
+
+The model writer is the side that is wrong for the hand-off: the models stand for the
+block in the tile's timing, which uses the sign-off timer and counts no inputs as
+switching together. The check's flat side times as sign-off does and stays.
