@@ -80,6 +80,6 @@ $(BUILD)/final/bjp.gds: $(BUILD)/final/bjp.odb scripts/merge_gds.py
 	@tail -2 $(@D)/merge_gds.log
 
 # hand-off views, one session for each corner
-$(BUILD)/views/bjp_%.lib: $(BUILD)/final/bjp.odb $(BACKEND_COMMON) flow/handoff.tcl
+$(BUILD)/views/bjp_%.lib: $(BUILD)/final/bjp.odb $(BACKEND_COMMON) flow/handoff.tcl tools/view_hooks.tcl
 	@mkdir -p $(@D)
 	LIBERTY_FILES="$(call corner_liberty,$*)" CORNER=$* PREVIOUS=$(BUILD)/final/bjp.odb SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(call run_layout,flow/handoff.tcl,$(@D)/handoff_$*.log)

@@ -3,6 +3,7 @@
 
 source flow/setup.tcl
 source flow/checks.tcl
+source tools/view_hooks.tcl
 
 set corner $::env(CORNER)
 set out $::env(STAGE_DIR)
@@ -25,6 +26,10 @@ foreach file [glob constraints/*.sdc] {
 set ::clock_tree_built 1
 read_constraints $copies/[file tail $::env(SDC_FILE)]
 check_constraints
+
+# The model times as sign-off's timer and the tile's do: inputs of a gate that carry one
+# signal switch one by one (tools/view_hooks.tcl).
+timing_model_settings
 
 # parasitics, with the rules' resistance on M8 and M9, which the platform leaves at 0
 set_layer_rc -layer M8 -resistance 8.4e-3
