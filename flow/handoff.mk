@@ -21,6 +21,10 @@ model_files = $(if $(filter pair,$(HANDOFF_MODELS)),$(HANDOFF)/bjp_$(1)_late.lib
 # the functional constraints of the grade the layout is closed at.
 HANDOFF_MODEL_GRADE = 1ghz
 
+# the probe of that check: where it runs and at which corner
+HANDOFF_PROBE = $(HANDOFF_WORK)/probe
+PROBE_CORNER = TT
+
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,bjp.gds bjp.lef bjp.v scan_chains.txt liberty_check.txt) \
 	$(foreach grade,$(GRADES),$(HANDOFF)/power_$(grade).txt) \
 	$(foreach corner,$(CORNERS),$(call model_files,$(corner)) $(HANDOFF)/bjp_$(corner).spef) \
@@ -141,11 +145,39 @@ $(HANDOFF_WORK)/arcs_%/model_pair.tsv: $(HANDOFF_WORK)/arcs_%/ports.tsv $(call m
 	    WRAPPER=$(@D)/wrapper.v SDC_FILE=$(@D)/arcs_model.sdc PORTS=$< OUT=$@.new $(call run_timer,scripts/handoff_arcs.tcl,$(@D)/model_pair.log)
 	mv $@.new $@
 
-$(HANDOFF)/liberty_check.txt: $(foreach corner,$(CORNERS),$(addprefix $(HANDOFF_WORK)/arcs_$(corner)/,flat.tsv model_pair.tsv)) scripts/handoff_liberty_check.py
+$(HANDOFF)/liberty_check.txt: $(foreach corner,$(CORNERS),$(addprefix $(HANDOFF_WORK)/arcs_$(corner)/,flat.tsv model_pair.tsv)) \
+		$(HANDOFF_PROBE)/verdict.txt scripts/handoff_liberty_check.py
 	python3 scripts/handoff_liberty_check.py compare --pair --limit 1 --ports $(HANDOFF_WORK)/arcs_$(firstword $(CORNERS))/ports.tsv \
 	    $(foreach corner,$(CORNERS),--corner $(corner) --flat $(HANDOFF_WORK)/arcs_$(corner)/flat.tsv \
-	    --model $(HANDOFF_WORK)/arcs_$(corner)/model_pair.tsv) --out $@.new
+	    --model $(HANDOFF_WORK)/arcs_$(corner)/model_pair.tsv) --probe $(HANDOFF_PROBE)/verdict.txt --out $@.new
 	mv $@.new $@
+
+# The check is seen to fail on every run: the typical corner's pair with the hold arc of
+# residual_valid moved by 2 ps in the early model must fail it on that arc, by 1.5 to
+# 2.5 ps, or the report above is not written.
+
+$(HANDOFF_PROBE)/bjp_$(PROBE_CORNER)_early.lib: $(HANDOFF)/bjp_$(PROBE_CORNER)_early.lib scripts/handoff_liberty_check.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_liberty_check.py move --model $< --pin residual_valid --timing-type hold_rising --by 2 --out $@
+
+$(HANDOFF_PROBE)/model_pair.tsv: $(HANDOFF_WORK)/arcs_$(PROBE_CORNER)/ports.tsv $(HANDOFF)/bjp_$(PROBE_CORNER)_late.lib \
+		$(HANDOFF_PROBE)/bjp_$(PROBE_CORNER)_early.lib scripts/handoff_arcs.tcl
+	SIDE=model LIBERTY_FILES="$(call corner_liberty,$(PROBE_CORNER))" MODEL_LATE=$(HANDOFF)/bjp_$(PROBE_CORNER)_late.lib \
+	    MODEL_EARLY=$(HANDOFF_PROBE)/bjp_$(PROBE_CORNER)_early.lib WRAPPER=$(HANDOFF_WORK)/arcs_$(PROBE_CORNER)/wrapper.v \
+	    SDC_FILE=$(HANDOFF_WORK)/arcs_$(PROBE_CORNER)/arcs_model.sdc PORTS=$< OUT=$@.new $(call run_timer,scripts/handoff_arcs.tcl,$(@D)/model_pair.log)
+	mv $@.new $@
+
+$(HANDOFF_PROBE)/verdict.txt: $(HANDOFF_WORK)/arcs_$(PROBE_CORNER)/flat.tsv $(HANDOFF_PROBE)/model_pair.tsv scripts/handoff_liberty_check.py
+	@if python3 scripts/handoff_liberty_check.py compare --pair --limit 1 --ports $(HANDOFF_WORK)/arcs_$(PROBE_CORNER)/ports.tsv \
+	    --corner $(PROBE_CORNER) --flat $< --model $(HANDOFF_PROBE)/model_pair.tsv --out $(HANDOFF_PROBE)/liberty_check.txt \
+	    > $(HANDOFF_PROBE)/compare.log 2>&1; then \
+	    echo "the Liberty check passed a model whose hold arc of residual_valid was moved by 2 ps"; exit 1; fi
+	@grep -E '^$(PROBE_CORNER), model as written: largest difference \+(1\.[5-9]|2\.[0-4])[0-9]* ps, hold of residual_valid ' \
+	    $(HANDOFF_PROBE)/liberty_check.txt > $(HANDOFF_PROBE)/found.txt \
+	    || { echo "the Liberty check failed the probe, but not by 1.5 to 2.5 ps on the hold of residual_valid:"; cat $(HANDOFF_PROBE)/compare.log; exit 1; }
+	@{ echo "the $(PROBE_CORNER) pair with the hold arc of residual_valid moved by +2 ps in the early model failed the check:"; \
+	    cat $(HANDOFF_PROBE)/found.txt; } > $@
+	@cat $@
 
 else
 

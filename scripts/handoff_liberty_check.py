@@ -17,6 +17,10 @@ compare: the port timing of both sides (scripts/handoff_arcs.tcl) of every corne
   per group and per corner, model minus flat. With --pair the model side is a late and early
   pair read with -max and -min, and with --limit the check fails on a larger difference of
   the model as written, or on an arc that one side has alone.
+
+move: a copy of a model with one check arc of one pin moved by a number of ps, every
+  entry of its rise and fall tables alike: the deliberately wrong model on which the
+  check is seen to fail.
 """
 import argparse
 import csv
@@ -313,6 +317,9 @@ def compare(arguments):
     lines.extend(summary)
     lines.append("")
     lines.append("Arcs on one side only, beyond the waived holds: " + ("; ".join(one_sided) if one_sided else "none"))
+    if arguments.probe:
+        with open(arguments.probe) as source:
+            lines.append("Probe of the check: " + " ".join(source.read().split()))
     if arguments.limit is not None:
         if beyond or one_sided:
             verdict = (f"FAIL: differences beyond {arguments.limit:g} ps at {len(beyond)} of {len(corners)} corners, "
@@ -328,6 +335,59 @@ def compare(arguments):
         print(verdict)
         if beyond or one_sided:
             sys.exit(1)
+
+
+def group_end(text, start):
+    """Index just past the brace that closes the group whose '{' is at start."""
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    sys.exit("unbalanced braces")
+
+
+def move(arguments):
+    text = open(arguments.model).read()
+    pin = re.search(r'\bpin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(arguments.pin), text)
+    if not pin:
+        sys.exit(f"{arguments.model}: no pin {arguments.pin}")
+    pin_end = group_end(text, pin.end() - 1)
+    arcs = []
+    for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text[:pin_end]):
+        if timing.start() < pin.start():
+            continue
+        end = group_end(text, timing.end() - 1)
+        if re.search(r'\btiming_type\s*:\s*"?%s"?\s*;' % re.escape(arguments.timing_type), text[timing.start():end]):
+            arcs.append((timing.start(), end))
+    if len(arcs) != 1:
+        sys.exit(f"{arguments.model}: {len(arcs)} {arguments.timing_type} arcs on pin {arguments.pin}")
+    start, end = arcs[0]
+    count = [0]
+
+    def shift(match):
+        values = [float(value) for value in match.group(1).split(",")]
+        count[0] += len(values)
+        return '"' + ",".join(f"{value + arguments.by:.4f}".rstrip("0").rstrip(".") for value in values) + '"'
+
+    def shift_table(match):
+        return re.sub(r'"([^"]*)"', shift, match.group(0))
+
+    arc, tables = re.subn(r"\b(rise|fall)_constraint\s*\([^)]*\)\s*\{[^{}]*\}",
+                          lambda table: re.sub(r"\bvalues\s*\(.*?\)\s*;", shift_table, table.group(0), flags=re.S),
+                          text[start:end])
+    if not tables or not count[0]:
+        sys.exit(f"{arguments.model}: the {arguments.timing_type} arc of {arguments.pin} has no constraint table")
+    header = (f"/* Deliberately wrong copy of {os.path.basename(arguments.model)} for the probe of the "
+              f"Liberty check (scripts/handoff_liberty_check.py move): the {arguments.timing_type} arc of "
+              f"{arguments.pin} moved by {arguments.by:+g} ps. Never a hand-off file. */\n")
+    with open(arguments.out, "w") as out:
+        out.write(header + text[:start] + arc + text[end:])
+    print(f"wrote {arguments.out}: {arguments.timing_type} of {arguments.pin}, {tables} tables, "
+          f"{count[0]} entries moved by {arguments.by:+g} ps")
 
 
 def main():
@@ -347,8 +407,15 @@ def main():
     second.add_argument("--limit", type=float, help="largest difference allowed, ps")
     second.add_argument("--ports", required=True, help="ports.tsv of prepare")
     second.add_argument("--out", required=True)
+    second.add_argument("--probe", help="the probe's verdict, added to the report")
+    third = commands.add_parser("move")
+    third.add_argument("--model", required=True)
+    third.add_argument("--pin", required=True)
+    third.add_argument("--timing-type", required=True, help="such as hold_rising")
+    third.add_argument("--by", type=float, required=True, help="ps")
+    third.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    {"prepare": prepare, "compare": compare}[arguments.command](arguments)
+    {"prepare": prepare, "compare": compare, "move": move}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
