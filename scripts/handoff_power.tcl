@@ -26,17 +26,9 @@ read_sdc $::env(SDC_FILE)
 read_spef $::env(SPEF)
 
 # The runs must have been simulated at the period of the grade's constraints.
+source [file join [file dirname [info script]] bench_period.tcl]
 set grade $::env(BJP_GRADE)
-set period [get_property [get_clocks core_clk] period]
-foreach run $runs {
-    set log $::env(ACTIVITY_DIR)/$run.gate.log
-    set in [open $log]
-    set found [regexp -line {core period ([0-9.]+) ns} [read $in] -> bench_period]
-    close $in
-    if {!$found || abs($bench_period * 1000 - $period) > 0.5} {
-        error "$log: the testbench's core period is not the [format %.0f $period] ps of [file tail $::env(SDC_FILE)]"
-    }
-}
+set period [check_bench_period $runs $::env(ACTIVITY_DIR) [file tail $::env(SDC_FILE)]]
 
 # pass-through flops
 set left_out {}

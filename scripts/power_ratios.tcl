@@ -23,17 +23,9 @@ if {$::env(SPEF) ne ""} {
 
 # The constraints take their period from BJP_GRADE, and the runs in ACTIVITY_DIR must have
 # been simulated at that period, or the ratios would mix two clocks.
+source [file join [file dirname [info script]] bench_period.tcl]
 set grade $::env(BJP_GRADE)
-set period [get_property [get_clocks core_clk] period]
-foreach run $runs {
-    set log $::env(ACTIVITY_DIR)/$run.gate.log
-    set in [open $log]
-    set found [regexp -line {core period ([0-9.]+) ns} [read $in] -> bench_period]
-    close $in
-    if {!$found || abs($bench_period * 1000 - $period) > 0.5} {
-        error "$log: the testbench's core period is not the [format %.0f $period] ps of grade $grade"
-    }
-}
+set period [check_bench_period $runs $::env(ACTIVITY_DIR) "grade $grade"]
 puts "grade $grade, core period [format %.0f $period] ps"
 
 # pass-through flops
