@@ -31,7 +31,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF)/,bjp.gds bjp.lef bjp.v scan_chains.txt li
 	$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRADES),$(foreach corner,$(CORNERS),$(HANDOFF)/bjp_$(mode)_$(grade)_$(corner).sdc)))
 
 .PHONY: handoff
-handoff: $(HANDOFF)/manifest.txt
+handoff: $(HANDOFF)/manifest.txt $(if $(filter pair,$(HANDOFF_MODELS)),$(HANDOFF_WORK)/port_hold.txt)
 
 # kept when make builds them on the way
 .SECONDARY: $(foreach corner,$(CORNERS),$(HANDOFF_VIEWS)/bjp_$(corner).lib $(HANDOFF_WORK)/arcs_$(corner)/ports.tsv)
@@ -188,3 +188,25 @@ $(HANDOFF)/liberty_check.txt: $(foreach corner,$(CORNERS),$(addprefix $(HANDOFF_
 	mv $@.new $@
 
 endif
+
+# Hold at the pass-through inputs that the integration notes give the tile, at each corner:
+# flat and from the models, with an ideal source and with the contracted driver, the
+# minimum input delay counted from the hand-off constraints' reference register. Not part
+# of the package.
+$(HANDOFF_WORK)/port_hold_%/flat.tsv: $(HANDOFF)/bjp_func_$(HANDOFF_MODEL_GRADE)_%.sdc $(HANDOFF)/bjp.v $(HANDOFF)/bjp_%.spef scripts/handoff_port_hold.tcl
+	@mkdir -p $(@D)
+	SIDE=flat LIBERTY_FILES="$(call corner_liberty,$*)" SDC_FILE=$< NETLIST=$(HANDOFF)/bjp.v SPEF=$(HANDOFF)/bjp_$*.spef \
+	    OUT=$@.new $(call run_timer,scripts/handoff_port_hold.tcl,$(@D)/flat.log)
+	mv $@.new $@
+
+$(HANDOFF_WORK)/port_hold_%/model.tsv: $(HANDOFF_WORK)/port_hold_%/flat.tsv $(HANDOFF_WORK)/arcs_%/ports.tsv $(call model_files,%) scripts/handoff_port_hold.tcl
+	SIDE=model LIBERTY_FILES="$(call corner_liberty,$*)" SDC_FILE=$(HANDOFF)/bjp_func_$(HANDOFF_MODEL_GRADE)_$*.sdc \
+	    MODEL_LATE=$(HANDOFF)/bjp_$*_late.lib MODEL_EARLY=$(HANDOFF)/bjp_$*_early.lib WRAPPER=$(HANDOFF_WORK)/arcs_$*/wrapper.v \
+	    REFERENCE=$< OUT=$@.new $(call run_timer,scripts/handoff_port_hold.tcl,$(@D)/model.log)
+	mv $@.new $@
+
+$(HANDOFF_WORK)/port_hold.txt: $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/port_hold_$(corner)/flat.tsv $(HANDOFF_WORK)/port_hold_$(corner)/model.tsv)
+	@{ echo "# worst hold slack at the pass-through inputs (ps), minimum input delay 0 from the reference register's early clock arrival"; \
+	    printf "corner\t"; head -1 $<; \
+	    $(foreach corner,$(CORNERS),for side in flat model; do tail -n +2 $(HANDOFF_WORK)/port_hold_$(corner)/$$side.tsv | sed 's/^/$(corner)\t/'; done;) } > $@
+	@cat $@
