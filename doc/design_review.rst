@@ -444,7 +444,8 @@ of the specification was reviewed after the first 1 GHz trial (RVT and LVT, no R
 change; record ``runs/grade_1ghz.rst``), from the requirements, this specification,
 the integration notes and that trial's placed, flow and sign-off timing reports, by
 working concrete cases through the grade with numbers. F1 to F9 are its cases; the
-faults that it showed carry their fix.
+faults that it showed carry their fix. F10 was found later by a check of the hand-off
+and is listed here with its fix.
 
 .. list-table::
    :header-rows: 1
@@ -534,6 +535,23 @@ faults that it showed carry their fix.
      - The 1 GHz budgets are the 1 GHz grade's limits and are kept. The text is
        corrected in each place.
      - none needed
+   * - F10
+     - Found after the review, by the hand-off's own model check in the clean run of
+       release 2.0 (not by a reviewer): the TT hold arc of ``residual_valid`` in the
+       timing models was 1.415 ps more than the routed block's (169.400 against
+       167.985 ps), over the 1 ps bar, so the package went out without its check
+       report and manifest. The layout tool that writes the models times the inputs
+       of a gate that carry one signal as switching together and shortens the gate's
+       early delay (6.27 ps on the apply unit's AOI321 into ``input_active``, whose
+       A2 and B2 carry ``residual_valid`` and its complement); sign-off's timer, and
+       the tile's, time them one by one. Record ``runs/handoff.rst``, Package of
+       release 2.0.1.
+     - medium
+     - Release 2.0.1: the model-writing sessions time such inputs one by one, as
+       sign-off does; the layout, netlist, SPEF and LEF are unchanged. The check is
+       seen to fail on every run on a copy of the TT model with that arc moved by
+       2 ps.
+     - hand-off ``liberty_check`` with its probe
 
 Shown on the layout
 ===================
