@@ -311,3 +311,84 @@ from registered state for both values of ``residual_valid``.
 The model writer is the side that is wrong for the hand-off: the models stand for the
 block in the tile's timing, which uses the sign-off timer and counts no inputs as
 switching together. The check's flat side times as sign-off does and stays.
+
+Fix
+---
+
+The sessions that write the views now set the layout tool to time the inputs of a
+gate that carry one signal one by one before the model is written
+(``tools/view_hooks.tcl``, sourced by ``flow/handoff.tcl``); the back-end stages keep
+the tool's default. Nothing else in the flow changed, and the layout, netlist, SPEF and
+LEF are the same: the views session only extracts, abstracts and times.
+
+The package of the clean run's layout was built again with the fix in a scratch build
+folder that held a copy of that run's stages (``make handoff``, about 35 minutes). Its
+LEF and the three SPEF files were byte for byte those of the clean run. The check's
+largest difference per corner, before and after::
+
+    corner   before (cdd2060)                                    after
+    SS       +0.766 ps  clock-to-output late, pass_out_data[2]   +0.766 ps  clock-to-output late, pass_out_data[2]
+    TT       +1.415 ps  hold, residual_valid                     +0.653 ps  clock-to-output late, pass_out_sideband[9]
+    FF       +0.763 ps  hold, residual_valid                     +0.459 ps  clock-to-output late, pass_out_data[2]
+
+and the hold arcs alone: SS -0.213 ps (``scan_in[5]``), TT +0.191 ps
+(``pass_in_data[50]``), FF +0.106 ps (``pass_in_data[84]``). ``residual_valid``'s hold
+now reads 224.110/224.280 ps at SS, and at TT and FF it is no longer the group's
+largest difference. The check's report ends ``PASS: every arc of the model as written
+within 1 ps of the flat timing``, and the manifest was written (28 files).
+
+The check seen to fail
+----------------------
+
+Every hand-off run now proves that the check can fail. ``handoff_liberty_check.py move``
+writes a copy of the TT early model with the hold arc of ``residual_valid`` moved by
++2 ps (both tables, 128 entries), the copy is timed like the real pair, and the compare
+must fail on that arc by 1.5 to 2.5 ps, or the package's report is not written. The
+report names the probe's verdict. In the scratch build::
+
+    Probe of the check: the TT pair with the hold arc of residual_valid moved by +2 ps in the early model failed the check: TT, model as written: largest difference +2.055 ps, hold of residual_valid (model 170.040, flat 167.985)
+
+Hold at the pass-through inputs with the contracted driver
+----------------------------------------------------------
+
+The integration notes of 2.0 gave the tile -4.71 ps of hold at FF on the pass-through
+inputs without the port driver. That figure is the views session's own worst hold
+slack, and that session takes the reference register of the port delays from its own
+timer: at FF it picked ``u_apply.g_slot[1].pending_high[108]``, whose clock arrives at
+158.490 ps, where the hand-off constraints and sign-off take
+``u_invert.read_meta_stage[15]`` (163.479 ps early). The 5.0 ps between the two
+registers is most of the gap.
+
+``scripts/handoff_port_hold.tcl`` now gives the figure that the tile reads: the
+hand-off's functional constraints of each corner, each pass-through input's minimum
+delay of 0 counted from that reference register's early clock arrival, the clock port
+ideal (the tile's tree drives it), and the input either ideal or driven by the
+contracted ``BUFx2_ASAP7_75t_R`` with 4 fF on the port. It times the flat block and the
+models (the pair in the check's wrapper, the minimum input delay set to the flat
+side's reference arrival). The scratch build's ``build/handoff_work/port_hold.txt``
+(worst hold slack, ps)::
+
+    corner  side   ideal source                  BUFx2_ASAP7_75t_R
+    SS      flat   +26.694 pass_in_data[419]     +58.346 pass_in_data[112]
+    SS      model  +26.769 pass_in_data[419]     +58.978 pass_in_data[112]
+    TT      flat    +9.376 pass_in_data[419]     +30.516 pass_in_data[419]
+    TT      model   +9.301 pass_in_data[419]     +31.017 pass_in_data[419]
+    FF      flat    +0.345 pass_in_data[261]     +15.030 pass_in_data[199]
+    FF      model   +0.279 pass_in_data[261]     +15.372 pass_in_data[199]
+
+The models agree with the flat block within 0.08 ps from an ideal source and within
+0.64 ps with the driver. Sign-off's own +9.4 ps at FF differs in two ways that were
+not split further: its constraints drive the clock port with the same cell, which in the
+hand-off's flat timing costs 2.7 ps (17.9 ps through the driver on the late capture
+clock, 15.2 ps on the early reference), and it reads its own extraction.
+
+Shared bench-period check
+-------------------------
+
+``scripts/power_ratios.tcl`` and ``scripts/handoff_power.tcl`` each held the same
+nine-line check that the power runs were simulated at the period of the constraints.
+It is now ``check_bench_period`` in ``scripts/bench_period.tcl``, used by both. With
+the quarter-rate run's log edited to 1.176 ns and read against the 1 GHz constraints,
+``power_ratios.tcl`` stopped with ``quarter.gate.log: the testbench's core period is
+not the 1000 ps of grade 1ghz``; with the run's own logs it went on (``grade 1ghz, core
+period 1000 ps``).
