@@ -355,9 +355,11 @@ The integration notes of 2.0 gave the tile -4.71 ps of hold at FF on the pass-th
 inputs without the port driver. That figure is the views session's own worst hold
 slack, and that session takes the reference register of the port delays from its own
 timer: at FF it picked ``u_apply.g_slot[1].pending_high[108]``, whose clock arrives at
-158.490 ps, where the hand-off constraints and sign-off take
+158.490 ps, where the hand-off constraints, timed on the package's SPEF, take
 ``u_invert.read_meta_stage[15]`` (163.479 ps early). The 5.0 ps between the two
-registers is most of the gap.
+registers is most of the gap. Sign-off, on its own extraction, takes a third register at
+FF, ``u_invert.u_reciprocal.result[28]`` (its ``timing/func/FF/sta.tsv`` of the clean
+run). Each timer takes the register nearest the mean clock arrival by its own timing.
 
 ``scripts/handoff_port_hold.tcl`` now gives the figure that the tile reads: the
 hand-off's functional constraints of each corner, each pass-through input's minimum
