@@ -1,7 +1,8 @@
 # Port timing of one corner for the Liberty check of the hand-off (scripts/handoff_liberty_check.py):
-# the worst setup and hold path from each input port and the latest and earliest path to each
-# output port, with every port delay at 0 against its clock: slack, the endpoint's check margin
-# and the data arrival.
+# for each edge of the data, the worst setup and hold path from each input port and the latest
+# and earliest path to each output port, with every port delay at 0 against its clock: slack,
+# the endpoint's check margin and the data arrival. The edges are timed apart because a model
+# holds a rise and a fall table for each arc.
 #
 # SIDE=flat times the final netlist with the corner's SPEF, as the model was made from it;
 # SIDE=model times the corner's Liberty model of the block inside a wrapper with the same ports,
@@ -45,29 +46,32 @@ set lines [split [string trim [read $in]] "\n"]
 close $in
 
 set out [open $::env(OUT) w]
-puts $out [join {port direction group clock side slack margin arrival endpoint target_clock} "\t"]
+puts $out [join {port direction group clock side edge slack margin arrival endpoint target_clock} "\t"]
 foreach line $lines {
     lassign [split $line "\t"] name direction clock group
     set port [get_ports $name]
     foreach side {max min} {
-        if {$direction eq "input"} {
-            set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-        } else {
-            set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        foreach edge {rise fall} {
+            # the edge of the data at the input, or at the output
+            if {$direction eq "input"} {
+                set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            } else {
+                set ends [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            }
+            set end [lindex $ends 0]
+            if {$end eq "" || [$end is_unconstrained]} {
+                puts $out [join [list $name $direction $group $clock $side $edge none none none none none] "\t"]
+                continue
+            }
+            # The margin is the library's setup or hold time at the endpoint: in the model, the
+            # block's own setup or hold arc at the port. The arrival at an output counts from the
+            # clock's edge at its source pin.
+            set target [$end target_clk]
+            set target [expr {$target eq "NULL" ? "none" : [get_name $target]}]
+            set endpoint [get_full_name [$end pin]]
+            puts $out [join [list $name $direction $group $clock $side $edge [ps [$end slack]] [ps [$end margin]] \
+                [ps [$end data_arrival_time]] $endpoint $target] "\t"]
         }
-        set end [lindex $ends 0]
-        if {$end eq "" || [$end is_unconstrained]} {
-            puts $out [join [list $name $direction $group $clock $side none none none none none] "\t"]
-            continue
-        }
-        # The margin is the library's setup or hold time at the endpoint: in the model, the
-        # block's own setup or hold arc at the port. The arrival at an output counts from the
-        # clock's edge at its source pin.
-        set target [$end target_clk]
-        set target [expr {$target eq "NULL" ? "none" : [get_name $target]}]
-        set endpoint [get_full_name [$end pin]]
-        puts $out [join [list $name $direction $group $clock $side [ps [$end slack]] [ps [$end margin]] \
-            [ps [$end data_arrival_time]] $endpoint $target] "\t"]
     }
 }
 close $out

@@ -159,8 +159,12 @@ def prepare(arguments):
 
 
 def read_side(path):
+    """{(port, side, edge): row} of a side's port timing (scripts/handoff_arcs.tcl)."""
     with open(path) as source:
-        return {(row["port"], row["side"]): row for row in csv.DictReader(source, delimiter="\t")}
+        return {(row["port"], row["side"], row["edge"]): row for row in csv.DictReader(source, delimiter="\t")}
+
+
+EDGES = {"rise": "rising", "fall": "falling"}
 
 
 KINDS = (("input", "max", "setup"), ("input", "min", "hold"),
@@ -218,14 +222,17 @@ def compare(arguments):
             "#",
         ]
     lines += [
-        "# Arcs compared, at each port's worst path: setup and hold of every input (the model's",
+        "# Arcs compared, at each port's worst path for a rising and for a falling edge of the",
+        "# data (a model holds a table for each): setup and hold of every input (the model's",
         "# check value at the port, and the flat check that gives the flat slack) and the latest",
         "# and earliest clock-to-output of every output (arrival at the port from the clock's",
         "# edge at its pin). Differences are model minus flat in ps: positive is pessimistic for",
         "# setup, hold and the late clock-to-output, negative for the early clock-to-output.",
         "# The models are of functional mode: scan_en is held at 0, so it has no arc, and the",
         "# scan outputs, which scan_en gates, have none either; the reserved inputs csr_tag[30]",
-        "# and csr_tag[31] reach no register.",
+        "# and csr_tag[31] reach no register. Not compared: the clocks' minimum_period and",
+        "# min_pulse_width arcs, and the clock-tree delay arcs (max_clock_tree_path and",
+        "# min_clock_tree_path), which a timer reads only for an ideal clock.",
         "",
     ]
     summary = []
@@ -243,7 +250,7 @@ def compare(arguments):
         lines.append(f"== {corner}")
         titles = {"as written": "model as written", "derated": "model derated like the block"}
         heading = " ".join(f"{titles[name]:<44}" for name in sides)
-        lines.append(f"{'group':<10} {'arc':<22} {'ports':>5} {'compared':>8}   "
+        lines.append(f"{'group':<10} {'arc':<22} {'edges':>5} {'compared':>8}   "
                      + (heading.rstrip() if len(sides) == 1 else heading))
         worst = {name: None for name in sides}
         worst_arc = {}
@@ -260,21 +267,22 @@ def compare(arguments):
                 for key in keys:
                     present_flat = flat[key]["slack"] != "none"
                     present_model = sides["as written"][key]["slack"] != "none"
+                    arc_name = f"{key[0]} {EDGES[key[2]]}"
                     if not present_flat and not present_model:
-                        neither.append(key[0])
+                        neither.append(arc_name)
                         continue
                     if present_flat != present_model:
                         where = "flat timing" if present_flat else "model"
                         if arc == "hold" and waived.get(key[0]) and present_flat:
-                            notes.append(f"{key[0]}: hold in the flat timing only; the constraints waive "
+                            notes.append(f"{arc_name}: hold in the flat timing only; the constraints waive "
                                          f"hold from it (set_false_path -hold), and the model leaves it out")
                         else:
-                            notes.append(f"{key[0]}: only in the {where}")
-                            one_sided.append(f"{corner} {key[0]} {arc} only in the {where}")
+                            notes.append(f"{arc_name}: only in the {where}")
+                            one_sided.append(f"{corner} {arc_name} {arc} only in the {where}")
                         continue
                     compared += 1
                     for name, side in sides.items():
-                        item = (*arc_value(flat[key], side[key], direction), key[0])
+                        item = (*arc_value(flat[key], side[key], direction), arc_name)
                         if name not in largest or abs(item[0]) > abs(largest[name][0]):
                             largest[name] = item
                 cells = []
