@@ -337,6 +337,39 @@ now reads 224.110/224.280 ps at SS, and at TT and FF it is no longer the group's
 largest difference. The check's report ends ``PASS: every arc of the model as written
 within 1 ps of the flat timing``, and the manifest was written (28 files).
 
+The check per edge of the data
+------------------------------
+
+The check compared each port's worst path only, so for an input it judged whichever of
+the rising and falling data was worse, while a model holds a table for each. A table
+compare of 2.0's models against the rebuilt ones showed 7 (SS), 9 (TT) and 14 (FF) of
+the 9,410 tables of each model changed by more than rounding (0.011 ps), all of them
+setup, hold or minimum-period tables: the falling-data hold of ``result_ready`` by up
+to 8.75 ps at SS, ``residual_valid``'s hold by up to 2.64 ps, the ``core_clk`` minimum
+period by 0.30 to 0.52 ps, and the rest by 0.41 ps or less. The delay tables (clock to
+output) were unchanged. ``result_ready``'s falling-data hold had never been judged: its
+rising-data arc is the port's worst.
+
+``scripts/handoff_arcs.tcl`` now times every port for a rising and for a falling edge
+of the data, and the compare judges each (about 9 minutes for the three corners at
+four threads, against about 5). The flat sides of the scratch build timed per edge,
+against 2.0's models and against 2.0.1's::
+
+    corner  2.0's models                                       2.0.1's models
+    SS      +8.779 ps  hold, result_ready falling              +0.769 ps  clock-to-output late, residual_ready falling
+            (model 214.440, flat 205.661)
+    TT      +6.322 ps  hold, result_ready falling              +0.659 ps  clock-to-output late, pass_out_data[54] falling
+            (model 166.970, flat 160.648)
+    FF      +2.651 ps  hold, residual_valid rising             +0.482 ps  clock-to-output late, pass_out_data[2] falling
+            (model 131.960, flat 129.309)
+    verdict FAIL at 3 of 3 corners                             PASS
+
+So 2.0's models missed the bar at every corner, by up to 7.8 ps, not at TT by 0.4 ps
+alone, and the check that shipped with 2.0 could not see it. The hold arcs of 2.0.1's
+models agree within 0.34 ps (SS -0.340 ps at ``pass_in_data[269]`` rising, TT
++0.191 ps, FF +0.106 ps). The report now also says which arcs it does not compare: the
+clocks' minimum-period and pulse-width arcs and the clock-tree delay arcs.
+
 The check seen to fail
 ----------------------
 
@@ -347,6 +380,9 @@ must fail on that arc by 1.5 to 2.5 ps, or the package's report is not written. 
 report names the probe's verdict. In the scratch build::
 
     Probe of the check: the TT pair with the hold arc of residual_valid moved by +2 ps in the early model failed the check: TT, model as written: largest difference +2.055 ps, hold of residual_valid (model 170.040, flat 167.985)
+
+and, with the check per edge of the data (above),
+``+2.061 ps, hold of residual_valid rising (model 161.970, flat 159.909)``.
 
 Hold at the pass-through inputs with the contracted driver
 ----------------------------------------------------------
