@@ -544,13 +544,15 @@ and is listed here with its fix.
        of a gate that carry one signal as switching together and shortens the gate's
        early delay (6.27 ps on the apply unit's AOI321 into ``input_active``, whose
        A2 and B2 carry ``residual_valid`` and its complement); sign-off's timer, and
-       the tile's, time them one by one. Record ``runs/handoff.rst``, Package of
-       release 2.0.1.
+       the tile's, time them one by one. The check judged only each port's worst
+       edge; judged per edge of the data, 2.0's models missed the bar at every corner,
+       by up to 7.8 ps on the falling-data hold of ``result_ready`` at SS. Record
+       ``runs/handoff.rst``, Package of release 2.0.1.
      - medium
      - Release 2.0.1: the model-writing sessions time such inputs one by one, as
-       sign-off does; the layout, netlist, SPEF and LEF are unchanged. The check is
-       seen to fail on every run on a copy of the TT model with that arc moved by
-       2 ps.
+       sign-off does; the layout, netlist, SPEF and LEF are unchanged. The check
+       compares the rising and the falling edge of every port apart, and is seen to
+       fail on every run on a copy of the TT model with one hold arc moved by 2 ps.
      - hand-off ``liberty_check`` with its probe
 
 Shown on the layout
