@@ -12,10 +12,12 @@ routed DEF, and the abstract LEF carries the same pin shapes.
 Hand-off views
 ==============
 
-The current release is 2.0: one layout, closed at 1 GHz and signed off at both 1 GHz
-and 850 MHz, so the tile takes the same views in either part. The die, the core inset,
-the ports, the signal pins and the supply contract are those of 1.2 (see Moving from
-1.2 to 2.0), and the flow writes every view of the package itself.
+The current release is 2.0.1: the layout of 2.0, closed at 1 GHz and signed off at both
+1 GHz and 850 MHz, so the tile takes the same views in either part, with timing models
+written again and the package complete with its model check and manifest (see Moving
+from 2.0 to 2.0.1). The die, the core inset, the ports, the signal pins and the supply
+contract are those of 1.2 (see Moving from 1.2 to 2.0), and the flow writes every view
+of the package itself.
 
 ``make handoff`` builds the package in ``build/handoff/`` from the final database, its
 views and the power runs of the testbench, and ``make signoff`` ends with it, after the
@@ -44,7 +46,8 @@ flow, the sign-off run and our own checks. The corners are SS, TT and FF.
      - timing models of the functional mode, a late and an early model for each
        corner (see Timing models), each pair made from a model written in a session
        with only its corner's libraries and without the port driving cell, so that the
-       tile's own drivers count once
+       tile's own drivers count once, and with the inputs of a gate that carry one
+       signal timed one by one, as sign-off's timer times them
    * - ``bjp_SS.spef``, ``bjp_TT.spef``, ``bjp_FF.spef``
      - parasitics of the routed database (the kit has one set of RC rules, so the
        three differ only in their names)
@@ -58,7 +61,9 @@ flow, the sign-off run and our own checks. The corners are SS, TT and FF.
        group, with the pass-through apart and the two ratios
    * - ``liberty_check.txt``
      - the timing models, read as the tile reads them, against the routed database's
-       timing, port group by port group and corner, with a pass line for 1 ps
+       timing, port group by port group and corner, with a pass line for 1 ps and the
+       verdict of the check's probe (a copy of the TT model with one hold arc moved by
+       2 ps, which the check must fail)
    * - ``manifest.txt``
      - what each file is, its SHA-256 checksum, the commit of the tree that built it
        and the inputs it was built from
@@ -380,10 +385,15 @@ early and late, on the block instance, which overrides the global value::
     set_timing_derate -early 1.0 -cell_delay [get_cells u_bjp]
     set_timing_derate -late 1.0 -cell_delay [get_cells u_bjp]
 
-Read this way, the pair of release 2.0 agrees with the routed block's own timing within
-0.77 ps on every arc at SS, TT and FF but one: the hold arc of ``residual_valid`` at TT
-asks 1.415 ps more than the routed block needs (the safe side), over the check's 1 ps
-bar, so that release's ``liberty_check.txt`` records a fail. Only the clock-to-output arcs
+Read this way, the pair of release 2.0.1 agrees with the routed block's own timing
+within 1 ps on every setup, hold and clock-to-output arc at every corner, for a rising
+and for a falling edge of the data alike: the largest difference is +0.769 ps at SS
+(the late clock-to-output of ``residual_ready``, falling), +0.659 ps at TT and
++0.482 ps at FF, and the hold arcs agree within 0.34 ps. Release 2.0's pair asked up
+to 8.8 ps more hold than the routed block needs (``result_ready``, falling data, at SS;
+6.3 ps at TT, and 2.7 ps at ``residual_valid`` at FF), because the tool that wrote it
+timed two inputs of one gate that carry one signal as switching together; 2.0.1's
+models are written without that. Only the clock-to-output arcs
 differ between the two models, by the early and late derates, and the setup and hold
 arcs are the same in both, because they were taken from the derated paths inside the
 block.
@@ -524,6 +534,22 @@ timing path that starts or ends at a macro, at every corner (these are timed wit
 of the Liberty models passes through a macro.
 
 
+Moving from 2.0 to 2.0.1
+========================
+
+The tile takes the six timing models (``bjp_SS_late.lib`` to ``bjp_FF_early.lib``), the
+model check ``liberty_check.txt`` and the manifest, which 2.0's package lacked, and
+nothing else. The layout, the GDS, the LEF, the netlist, the parasitics, the
+constraints and the power reports are those of 2.0 (the manifest lists their
+checksums, and the run record compares them with 2.0's). The models differ from 2.0's
+in 7 to 14 of the 9,410 tables of each model, all setup, hold or minimum-period tables,
+and no delay table changed: the falling-data hold of ``result_ready`` falls by up to
+8.75 ps (SS), ``residual_valid``'s hold by up to 2.64 ps (FF; at TT from 169.40 to
+168.04 ps for falling data at 0 ps of slew), the minimum period of ``core_clk`` by 0.30
+to 0.52 ps, and the rest by 0.41 ps or less. A tile that timed with 2.0's models saw
+these holds as larger than they are, the safe side, and needs no change other than
+taking the new files.
+
 Moving from 1.2 to 2.0
 ======================
 
@@ -583,10 +609,32 @@ points below concern integration.
 
 * The hold margin at the input ports rests on the ``BUFx2_ASAP7_75t_R`` driver of the
   constraints. With it sign-off reads +9.4 ps at FF on release 2.0 (``pass_in_data[199]``;
-  1.2 read +12.0 ps at an input port). The sessions that write the Liberty models time
-  without the port driver and read worst hold slacks of +21.95 ps at SS, +10.69 ps at TT
-  and -4.71 ps at FF (1.2: +24.1, +11.3 and +2.5 ps); the misses at FF are on
-  pass-through inputs into the west stage (``pass_in_data[261]`` and others, up to
-  4.7 ps). The models carry these hold constraints, so a tile that drives ``pass_in_*``
-  faster than that buffer sees the miss when it times with the models and must pad its
-  side of those nets.
+  1.2 read +12.0 ps at an input port). The hold that the models ask at the pass-through
+  inputs, with each input's minimum delay of 0 counted from the hand-off constraints'
+  reference register and the clock port ideal, is (worst slack, ps; the flat block in
+  brackets):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 42 42
+
+     * - corner
+       - ideal source
+       - ``BUFx2_ASAP7_75t_R``, 4 fF
+     * - SS
+       - +26.77 (+26.69), ``pass_in_data[419]``
+       - +58.98 (+58.35), ``pass_in_data[112]``
+     * - TT
+       - +9.30 (+9.38), ``pass_in_data[419]``
+       - +31.02 (+30.52), ``pass_in_data[419]``
+     * - FF
+       - +0.28 (+0.35), ``pass_in_data[261]``
+       - +15.37 (+15.03), ``pass_in_data[199]``
+
+  So a tile that drives ``pass_in_*`` from an ideal source still meets hold at FF with
+  the models, by 0.28 ps, and the contracted driver gives 15 ps more; a driver faster
+  than that buffer needs no pad unless it also comes earlier than the reference
+  register's clock. The -4.71 ps that 2.0's notes gave without the driver was the views
+  session's own worst slack, taken against another reference register whose clock
+  arrives 5.0 ps earlier; it is not what the models ask. Figures from the package of
+  2.0.1's clean run (``build/handoff_work/port_hold.txt``, not part of the package).

@@ -430,3 +430,54 @@ the quarter-rate run's log edited to 1.176 ns and read against the 1 GHz constra
 ``power_ratios.tcl`` stopped with ``quarter.gate.log: the testbench's core period is
 not the 1000 ps of grade 1ghz``; with the run's own logs it went on (``grade 1ghz, core
 period 1000 ps``).
+
+Clean ``make signoff`` of ``d379688``
+-------------------------------------
+
+One ``make signoff`` on a clean checkout of ``d379688`` with an empty ``build/`` took 172
+minutes and ended with exit 0. Both sign-off runs ended ``SIGNOFF PASS`` with 28 checks
+each (``lock`` did not apply: the checkout had no locked copy of the limits beside it),
+every own check passed at both grades with 2.0's figures, and the package was written
+whole (28 files, manifest included). The figures that the run recorded with
+``--record`` in ``runs/signoff.csv`` are 2.0's, figure for figure, and the manifest
+states that the working tree was the commit, unchanged.
+
+SHA-256 against the clean run of ``cdd2060``::
+
+    file            cdd2060                                                            d379688
+    final/bjp.def   39b6d2c60ae66911634434f168bff426837aa3ad2d48a80ccbfbf8c2348aca05   equal
+    bjp.v           684c49f891f4521d5ea80bb335390f58f6bfbce687a737233b73abfc49a3c64f   equal
+    bjp.lef         491f7bf3f11e8e3b08b40d7256ea4b78852fa74fa10c0551b94fd94b6d62b42d   equal
+    bjp_SS.spef     7f6b9a8efee208bedf670a4e9c4a358378f410689b9da07af30213f1a7a824e3   equal
+    bjp_TT.spef     dc1dc705f633ba73500453394846103921cdaea793a056a00b0d4d731dc0c22e   equal
+    bjp_FF.spef     a30c327eed0cec72e1ffea8116d706772bc877189ed971eda0c03947e9fac623   equal
+    bjp.gds         78cf42eecde2196852e5be136a5dbb9f00fea25b1542e1de47dd8fd8b30d5370   da9c85949da124545d56d07e9f551df1175426bb7b20ed81c39ddc6172d133b8
+
+The final database, the twelve constraint files, both power reports and
+``scan_chains.txt`` are equal too. The two GDS files are the same length and differ in
+1,932 bytes, three at each of 644 places: the hour, minute and second of the
+modification and access dates that the library header and each cell header carry
+(17:40 against 23:34). KLayout's ``LayoutDiff`` of the two files finds them identical
+(323 cells, 44 layers). The six models, ``liberty_check.txt`` and the manifest differ,
+as they should.
+
+``liberty_check.txt`` ends::
+
+    SS, model as written: largest difference +0.769 ps, clock-to-output late of residual_ready falling (model 607.774, flat 607.005)
+    TT, model as written: largest difference +0.659 ps, clock-to-output late of pass_out_data[54] falling (model 369.917, flat 369.258)
+    FF, model as written: largest difference +0.482 ps, clock-to-output late of pass_out_data[2] falling (model 318.515, flat 318.033)
+    Arcs on one side only, beyond the waived holds: none
+    Probe of the check: the TT pair with the hold arc of residual_valid moved by +2 ps in the early model failed the check: TT, model as written: largest difference +2.061 ps, hold of residual_valid rising (model 161.970, flat 159.909)
+    PASS: every arc of the model as written within 1 ps of the flat timing
+
+and ``build/handoff_work/port_hold.txt`` holds the figures of the scratch build above,
+to the last digit. Manifest excerpt::
+
+    # commit d3796884c8b117a97ef7efc4be2491dbbfda7b02 (2026-12-24 23:30:24 +0000 ...)
+    # the working tree was that commit, unchanged
+    da9c85949da124545d56d07e9f551df1175426bb7b20ed81c39ddc6172d133b8  bjp.gds
+    491f7bf3f11e8e3b08b40d7256ea4b78852fa74fa10c0551b94fd94b6d62b42d  bjp.lef
+    684c49f891f4521d5ea80bb335390f58f6bfbce687a737233b73abfc49a3c64f  bjp.v
+
+Because the GDS file is not byte for byte 2.0's, the release runs of both
+configurations were made again on this run's layout (below).

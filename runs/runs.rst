@@ -289,3 +289,12 @@ the utilisation counts cells, taps and macros over the core.
      - 648 tracks
      - 0 judged markers
      - SIGNOFF PASS with the release bars, 30 checks, record 28 of 28; 60 minutes
+   * - clean ``make signoff`` of 2.0.1 (``handoff.rst``)
+     - ``d379688``
+     - GDS, views, whole sign-off run of each grade, own checks at both grades, hand-off package with its model check and manifest
+     - +53.3 ps at 1 GHz, +162.6 ps at 850 MHz
+     - 0
+     - +9.4 ps
+     - 648 tracks
+     - 0 judged markers
+     - 2.0's layout (DEF, netlist, LEF, SPEF equal; GDS equal but for its write dates); SIGNOFF PASS for bjp_1ghz (28) and bjp (28), lock not applicable; model check PASS, largest differences +0.769 / +0.659 / +0.482 ps at SS / TT / FF; 172 minutes, exit 0

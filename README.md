@@ -17,19 +17,25 @@ keeps the review table. The run records are in [runs/](runs/).
 
 ## Targets and results
 
-Release 2.0 is one layout, closed at 1 GHz and signed off at both grades. All figures come
-from one `make signoff` on a clean checkout of commit `cdd2060`: the flow to GDS and the
-hand-off views, the whole sign-off run of each grade on the same layout
-(`signoff/bjp_1ghz.toml` and `signoff/bjp.toml`), the project's own checks at both
-frequencies on the same final netlist and the hand-off package with the constraints and
-power of both grades (156 minutes). The target exited 2: every step passed but the hand-off's own check of the timing models, which failed on one arc (see below), so the package's `liberty_check.txt` and `manifest.txt` were not written. Both sign-off runs ended
-**SIGNOFF PASS** (29 checks each). `signoff run signoff/bjp_1ghz.toml --release` on that layout then ended **SIGNOFF PASS** with the release bars (30 checks, record 28 of 28, 65 minutes); `signoff run signoff/bjp.toml --release` then ended **SIGNOFF PASS** too (30 checks, record 28 of 28, 60 minutes). Records:
+Release 2.0.1 is the layout of 2.0 with its hand-off completed: the timing models are written
+again and pass the package's own model check at every corner, and `make signoff` ends without
+error. The RTL, the constraints, the floorplan and the layout flow are those of 2.0. All figures
+come from one `make signoff` on a clean checkout of commit `d379688`: the flow to GDS and
+the hand-off views, the whole sign-off run of each grade on the same layout
+(`signoff/bjp_1ghz.toml` and `signoff/bjp.toml`), the project's own checks at both frequencies
+on the same final netlist and the hand-off package with the constraints and power of both
+grades (172 minutes, exit 0). Both sign-off runs ended **SIGNOFF PASS**
+(28 checks each: the lock check found no locked copy of the limits beside the clean
+checkout and did not apply), every own check
+passed at both grades, and the package is complete with its
+model check and manifest (28 files). The layout is 2.0's (checksums below); release runs of both configurations on this run's layout are recorded in the Release 2.0.1 section. Records:
+[runs/handoff.rst](runs/handoff.rst) (Package of release 2.0.1),
 [runs/grade_1ghz.rst](runs/grade_1ghz.rst), [runs/runs.rst](runs/runs.rst), figures in
 [runs/signoff.csv](runs/signoff.csv). The SRAM macros have only typical timing and power
 views, so every figure that touches them is an estimate. Release 1.2 (850 MHz, commit
-`1aca527`) stands beside each figure.
+`1aca527`) stands beside each figure; the layout figures of 2.0.1 are those of 2.0.
 
-| target | limit | 2.0 at 1 GHz | 2.0 at 850 MHz | 1.2 at 850 MHz | state |
+| target | limit | 2.0.1 at 1 GHz | 2.0.1 at 850 MHz | 1.2 at 850 MHz | state |
 |---|---|---|---|---|---|
 | setup at SS 0.63 V 100 C | 1.0 ns / 1.176 ns, 35 ps uncertainty | +53.3 ps (FMA stage 1) | +162.6 ps (a pass-through input) | +53.0 ps | met |
 | hold at FF | 8 ps uncertainty, 0 ps external minimum delay | +9.4 ps (a pass-through input) | +9.4 ps | +10.3 ps | met |
@@ -51,7 +57,7 @@ views, so every figure that touches them is an estimate. Release 1.2 (850 MHz, c
 | quarter-rate power | at most 40% of full load | 5.686 mW, 35.8% | 4.634 mW, 34.3% | 34.1% | met |
 | equivalence, crossings, gate-level simulation, coverage, mutants, faults | pass | pass; 100% lines, 99.5% branches, 30 of 30 mutants of this run's draw, 6 of 6 planted faults caught | pass, the same figures (bench at 1.176 ns) | pass | met |
 | hold buffers | (reported) | 1,360 | same | 1,322 | |
-| timing models (own check) | every arc as routed timing, within 1 ps | 0.77 ps at SS, 0.76 ps at FF; at TT the hold arc of `residual_valid` is 1.415 ps pessimistic (model 169.400, flat 167.985 ps), every other arc within 0.66 ps | same models | within 0.8 ps | missed by 0.4 ps on one arc |
+| timing models (own check) | every arc as routed timing, within 1 ps, each edge of the data | 2.0.1: +0.769 ps at SS, +0.659 ps at TT, +0.482 ps at FF (pass); 2.0's models, judged per edge: +8.779, +6.322 and +2.651 ps (as 2.0's check judged them: +0.766, +1.415 and +0.763 ps) | same models | within 0.8 ps (each port's worse edge only) | met |
 
 The floorplan above is of this layout: the inverse store on the core's south edge in the
 middle, the working queue split into a pair at the south edge and a pair at the north edge of
@@ -62,8 +68,21 @@ inside the die at the north and south edges, all as in 1.2. The drop map at 1 GH
 
 ## What is closed and what is open
 
-Release 2.0 is signed off at both grades: both whole sign-off runs ended SIGNOFF PASS and every own check passed at both frequencies. One own check of the hand-off fails: the TT timing model's hold arc at `residual_valid` is 1.415 ps more pessimistic than the routed block's timing, over the check's 1 ps bar (the model errs on the safe side for the tile; the cause was not found in this release). It stays in as a listed miss, and with it the package lacks its model check report and manifest; the other 28 files are built. [signoff/pending](signoff/pending)
-is empty. 1 GHz closed with RVT and LVT cells and no SLVT: the first trial, with the 1.2
+Release 2.0.1 is signed off at both grades: both whole sign-off runs ended SIGNOFF PASS, every
+own check passed at both frequencies, and the hand-off package is complete. The hand-off's own
+check of the timing models, which failed in 2.0 on the TT hold arc of `residual_valid`
+(1.415 ps over the routed block against a 1 ps bar), now passes at every corner. The cause was
+the layout tool that writes the models: it times the inputs of a gate that carry one signal as
+switching together and shortens the gate's early delay (6.27 ps on the apply unit's AOI321 into
+`input_active`), where sign-off's timer and the tile's time them one by one. The models are now
+written the way sign-off times. The check now also judges the rising and the falling edge of
+every port apart: judged so, 2.0's models were off at every corner, by up to 8.8 ps on the
+falling-data hold of `result_ready` at SS, on the safe side, which the old check, taking each
+port's worse edge only, could not see. It is seen to fail on every run, on a copy of the TT
+model with one hold arc moved by 2 ps ([runs/handoff.rst](runs/handoff.rst), Package of release
+2.0.1). The clean run rebuilt 2.0's layout: its DEF, netlist, LEF and SPEF are byte for byte 2.0's, and its GDS differs only in the write dates that each GDS record carries. [signoff/pending](signoff/pending) is empty.
+
+2.0 closed 1 GHz with RVT and LVT cells and no SLVT: the first trial, with the 1.2
 floorplan and RTL, already passed sign-off's timing at 1 GHz (+39.4 ps), and a trial with
 SLVT allowed gained about 16 ps for 7% SLVT cells, so SLVT was left out; the flow prints the
 cells of each flavour after every stage and stops above 35% SLVT. Two changes followed, each
@@ -82,9 +101,15 @@ The review of the grade ([doc/design_review.rst](doc/design_review.rst), F1 to F
 port-driven and cross-unit clock-gate enables missing from the specification's list of
 same-cycle enables (they keep about 250 ps from the pin at 1 GHz and close at both grades),
 the port reference above, and stale text; each is fixed in the specification, the integration
-notes or the flow.
+notes or the flow. F10 is the model check's miss above, with its fix.
 
-Known weaknesses: hold at the fast corner is thin (+9.4 ps), on the pass-through inputs. The
+Known weaknesses: hold at the fast corner is thin (+9.4 ps), on the pass-through inputs; with
+the models, an ideal source and the hand-off constraints it is +0.28 ps at FF, and +15.37 ps with
+the contracted driver (integration notes, Open items). 2.0's notes gave -4.71 ps there, the
+model-writing session's own figure against another reference register; each timer takes the
+register nearest the mean clock arrival by its own timing, and three timings took three
+registers at FF. The model check does not compare the clocks' minimum-period and pulse-width
+arcs or the clock-tree delay arcs. The
 clock insertion delay is about 35 ps longer than 1.2's, so a tile balanced to 1.2 balances
 again. The kit's DRC deck judges a draw of 55 of the 273 windows; thirteen draws on this layout judged 221, and 9 of the 42 windows along the north and south edges were never drawn (south 6, 10, 14, 15, 17, 18, 19 and north 2, 4: over the store and north queue macros and the sparse south end of the east column), as on 1.2's layout.
 Equivalence is proved on a copy of the netlist in which every QN-only flop is turned to store
@@ -95,6 +120,53 @@ the apply unit survives at every lane count ([runs/mutants.rst](runs/mutants.rst
 were not drawn again for 2.0 beyond the sign-off run's own draw. The testbench is frozen for
 this release; no new weakness of it showed in this release's runs, and the survivors above
 stand.
+
+## Release 2.0.1
+
+Release 2.0.1 completes 2.0's hand-off on the same layout, with no change to the RTL, the
+constraints, the floorplan or the layout stages, and the locked limits and testbench unchanged.
+The tile takes the six timing models, `liberty_check.txt` and `manifest.txt`, and nothing else
+([doc/integration.rst](doc/integration.rst), Moving from 2.0 to 2.0.1). What changed:
+
+* the sessions that write the views time the inputs of a gate that carry one signal one by
+  one (`tools/view_hooks.tcl`), as sign-off's timer does;
+* the model check times and judges each port for a rising and a falling edge of the data
+  apart, names the arcs it does not compare, and fails the package unless its probe, a copy
+  of the TT model with the hold arc of `residual_valid` moved by 2 ps, fails it by 1.5 to
+  2.5 ps;
+* the hand-off measures the hold at the pass-through inputs from the models and flat, with an
+  ideal source and with the contracted driver (`build/handoff_work/port_hold.txt`);
+* the bench-period check of the power runs is written once (`scripts/bench_period.tcl`).
+
+The model check's largest difference per corner (model minus flat, ps):
+
+| corner | 2.0, as its check judged (worse edge) | 2.0's models, each edge | 2.0.1, each edge |
+|---|---|---|---|
+| SS | +0.766 (clock-to-output of `pass_out_data[2]`) | +8.779 (hold of `result_ready`, falling) | +0.769 (clock-to-output of `residual_ready`, falling) |
+| TT | +1.415 (hold of `residual_valid`) | +6.322 (hold of `result_ready`, falling) | +0.659 (clock-to-output of `pass_out_data[54]`, falling) |
+| FF | +0.763 (hold of `residual_valid`) | +2.651 (hold of `residual_valid`, rising) | +0.482 (clock-to-output of `pass_out_data[2]`, falling) |
+
+SHA-256 of the clean run's files beside those of 2.0's clean run of `cdd2060` (first 16 digits):
+
+| file | 2.0 (`cdd2060`) | 2.0.1 (`d379688`) | |
+|---|---|---|---|
+| final DEF | `39b6d2c60ae66911` | `39b6d2c60ae66911` | equal |
+| netlist `bjp.v` | `684c49f891f4521d` | `684c49f891f4521d` | equal |
+| `bjp.lef` | `491f7bf3f11e8e3b` | `491f7bf3f11e8e3b` | equal |
+| `bjp_SS.spef` | `7f6b9a8efee208be` | `7f6b9a8efee208be` | equal |
+| `bjp_TT.spef` | `dc1dc705f633ba73` | `dc1dc705f633ba73` | equal |
+| `bjp_FF.spef` | `a30c327eed0cec72` | `a30c327eed0cec72` | equal |
+| `bjp.gds` | `78cf42eecde21968` | `da9c85949da12454` | differs in 1,932 bytes: the hour, minute and second of 644 write dates in the library and cell headers; KLayout's layout compare finds the two identical |
+
+The constraints, power reports and scan chains of the package are equal too, and the
+sign-off figures that the clean run recorded in `runs/signoff.csv` are 2.0's, figure for
+figure. Because the GDS file differs, the release runs of both configurations are made again
+on this run's layout, beside a locked copy of the limits: they were running when this was
+written, and 2.0's release runs (`559ec9a`, `953ab15`) stand until they end.
+
+Rebuild commands: 2.0.1 with `git checkout d379688 && make signoff`; 2.0 with
+`git checkout cdd2060 && make signoff`, which exits 2 at the model check; 1.2, 1.1 and 1.0 as
+their sections below say (`1aca527`, `1c0852f`, `82b245b`).
 
 ## Release 2.0
 
