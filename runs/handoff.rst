@@ -480,4 +480,15 @@ to the last digit. Manifest excerpt::
     684c49f891f4521d5ea80bb335390f58f6bfbce687a737233b73abfc49a3c64f  bjp.v
 
 Because the GDS file is not byte for byte 2.0's, the release runs of both
-configurations were made again on this run's layout (below).
+configurations were made again on this run's layout, in the same checkout with a locked
+copy of the limits beside it, one after the other and after the clean run's own
+sign-off runs:
+
+* ``signoff run signoff/bjp_1ghz.toml --release``: ``SIGNOFF PASS bjp_1ghz: 30 passed;
+  not applicable: frozen, antenna, rebuilt, levels``, lock passed, record 28 of 28 against
+  the clean run's figures, 62 minutes;
+* ``signoff run signoff/bjp.toml --release``: ``SIGNOFF PASS bjp: 30 passed; not
+  applicable: frozen, antenna, rebuilt, levels``, record 28 of 28, 49 minutes.
+
+``.ci/run`` on a clean clone of ``a8dc597`` with an empty home folder: exit 0 in 22
+minutes.

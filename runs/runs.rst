@@ -298,3 +298,21 @@ the utilisation counts cells, taps and macros over the core.
      - 648 tracks
      - 0 judged markers
      - 2.0's layout (DEF, netlist, LEF, SPEF equal; GDS equal but for its write dates); SIGNOFF PASS for bjp_1ghz (28) and bjp (28), lock not applicable; model check PASS, largest differences +0.769 / +0.659 / +0.482 ps at SS / TT / FF; 172 minutes, exit 0
+   * - release run of 2.0.1 at 1 GHz (``handoff.rst``)
+     - ``d379688``
+     - ``signoff run signoff/bjp_1ghz.toml --release``
+     - +53.3 ps
+     - 0
+     - +9.4 ps
+     - 648 tracks
+     - 0 judged markers
+     - SIGNOFF PASS with the release bars, 30 checks, record 28 of 28; 62 minutes
+   * - release run of 2.0.1 at 850 MHz (``handoff.rst``)
+     - ``d379688``
+     - ``signoff run signoff/bjp.toml --release``
+     - +162.6 ps
+     - 0
+     - +9.4 ps
+     - 648 tracks
+     - 0 judged markers
+     - SIGNOFF PASS with the release bars, 30 checks, record 28 of 28; 49 minutes

@@ -28,7 +28,7 @@ grades (172 minutes, exit 0). Both sign-off runs ended **SIGNOFF PASS**
 (28 checks each: the lock check found no locked copy of the limits beside the clean
 checkout and did not apply), every own check
 passed at both grades, and the package is complete with its
-model check and manifest (28 files). The layout is 2.0's (checksums below); release runs of both configurations on this run's layout are recorded in the Release 2.0.1 section. Records:
+model check and manifest (28 files). The layout is 2.0's (checksums below). The release runs of both configurations on this layout then ended **SIGNOFF PASS** with the release bars (30 checks each, record 28 of 28). Records:
 [runs/handoff.rst](runs/handoff.rst) (Package of release 2.0.1),
 [runs/grade_1ghz.rst](runs/grade_1ghz.rst), [runs/runs.rst](runs/runs.rst), figures in
 [runs/signoff.csv](runs/signoff.csv). The SRAM macros have only typical timing and power
@@ -161,8 +161,10 @@ SHA-256 of the clean run's files beside those of 2.0's clean run of `cdd2060` (f
 The constraints, power reports and scan chains of the package are equal too, and the
 sign-off figures that the clean run recorded in `runs/signoff.csv` are 2.0's, figure for
 figure. Because the GDS file differs, the release runs of both configurations are made again
-on this run's layout, beside a locked copy of the limits: they were running when this was
-written, and 2.0's release runs (`559ec9a`, `953ab15`) stand until they end.
+on this run's layout, beside a locked copy of the limits: `signoff run signoff/bjp_1ghz.toml
+--release` ended **SIGNOFF PASS** (30 checks, lock included, record 28 of 28 against the clean
+run's figures, 62 minutes), and `signoff run signoff/bjp.toml --release` ended **SIGNOFF PASS**
+(30 checks, record 28 of 28, 49 minutes).
 
 Rebuild commands: 2.0.1 with `git checkout d379688 && make signoff`; 2.0 with
 `git checkout cdd2060 && make signoff`, which exits 2 at the model check; 1.2, 1.1 and 1.0 as
