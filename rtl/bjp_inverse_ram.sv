@@ -68,9 +68,23 @@ module bjp_inverse_ram (
     assign bank_write_data[bank] = data_held;
   end
 
+  // The macros' clocks run only in the cycles in which they read or write, as the
+  // working queue's do, since their clock pins draw the store's power on every edge.
+  // Each gate opens on the registered request that its macro samples on that edge.
+  logic [3:0] bank_clk;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank_clock
+    bjp_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (bank_enable[bank]),
+      .test_enable (test_enable),
+      .gated_clk   (bank_clk[bank])
+    );
+  end
+
   // macros
   fakeram_256x128 u_bank0 (
-    .clk     (clk),
+    .clk     (bank_clk[0]),
     .ce_in   (bank_enable[0]),
     .we_in   (bank_write[0]),
     .addr_in (bank_address[0]),
@@ -79,7 +93,7 @@ module bjp_inverse_ram (
   );
 
   fakeram_256x128 u_bank1 (
-    .clk     (clk),
+    .clk     (bank_clk[1]),
     .ce_in   (bank_enable[1]),
     .we_in   (bank_write[1]),
     .addr_in (bank_address[1]),
@@ -88,7 +102,7 @@ module bjp_inverse_ram (
   );
 
   fakeram_256x128 u_bank2 (
-    .clk     (clk),
+    .clk     (bank_clk[2]),
     .ce_in   (bank_enable[2]),
     .we_in   (bank_write[2]),
     .addr_in (bank_address[2]),
@@ -97,7 +111,7 @@ module bjp_inverse_ram (
   );
 
   fakeram_256x128 u_bank3 (
-    .clk     (clk),
+    .clk     (bank_clk[3]),
     .ce_in   (bank_enable[3]),
     .we_in   (bank_write[3]),
     .addr_in (bank_address[3]),

@@ -83,6 +83,12 @@ name = "queue_gate_open"
 patch = "tests/faults/queue_gate_open.patch"
 fails = "bench"
 
+# an inverse-store macro's clock gate held open, caught by the macro model's edge check
+[[fault]]
+name = "store_gate_open"
+patch = "tests/faults/store_gate_open.patch"
+fails = "bench"
+
 # a lane's stages loading without an operand, caught by the stage check of the lane runs
 [[fault]]
 name = "lane_stage_without_operand"
