@@ -7,6 +7,7 @@ module bjp_fma
   import bjp_pkg::*;
 (
   input  logic        clk,
+  input  logic        gate_clk,
   input  logic        reset,
   input  logic        test_enable,
   input  logic        in_valid,
@@ -66,7 +67,7 @@ module bjp_fma
   logic [31:0] operand_c;
 
   bjp_clock_gate u_operand_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (in_valid | reset),
     .test_enable (test_enable),
     .gated_clk   (operand_clk)
@@ -267,7 +268,7 @@ module bjp_fma
   logic product_special_sign;
 
   bjp_clock_gate u_product_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (operand_valid | reset),
     .test_enable (test_enable),
     .gated_clk   (product_clk)
@@ -397,7 +398,7 @@ module bjp_fma
   logic sum_special_sign;
 
   bjp_clock_gate u_sum_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (product_valid | reset),
     .test_enable (test_enable),
     .gated_clk   (sum_clk)
@@ -478,7 +479,7 @@ module bjp_fma
   logic result_clk;
 
   bjp_clock_gate u_result_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (sum_valid | reset),
     .test_enable (test_enable),
     .gated_clk   (result_clk)

@@ -69,6 +69,23 @@ module bjp_lanes
     end
   end
 
+  // Lane clock. The lanes idle together, so their stage, track and partial-sum gates hang
+  // below one gate that opens while a request is raised or an issue is still in flight.
+  // Every gate below opens only on an issue, a track valid bit or a partial-sum write
+  // enable, and an issue needs a request, so this enable covers each of them.
+  logic [CONTEXTS-1:0] write_enable;
+  logic lanes_enable;
+  logic lanes_clk;
+
+  assign lanes_enable = apply_request | invert_request | (|track_valid[2:0]) | (|write_enable);
+
+  bjp_clock_gate u_lanes_gate (
+    .clk         (clk),
+    .enable      (lanes_enable | reset),
+    .test_enable (test_enable),
+    .gated_clk   (lanes_clk)
+  );
+
   // side pipeline, one gated group per stage
   logic [3:0] track_invert;
   logic [3:0] track_last;
@@ -86,7 +103,7 @@ module bjp_lanes
     end
 
     bjp_clock_gate u_track_gate (
-      .clk         (clk),
+      .clk         (lanes_clk),
       .enable      (load | reset),
       .test_enable (test_enable),
       .gated_clk   (track_clk)
@@ -108,7 +125,6 @@ module bjp_lanes
   end
 
   // partial-sum write enables, decoded a cycle ahead
-  logic [CONTEXTS-1:0] write_enable;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -140,7 +156,7 @@ module bjp_lanes
       logic [31:0] sum;
 
       bjp_clock_gate u_entry_gate (
-        .clk         (clk),
+        .clk         (lanes_clk),
         .enable      (write_enable[entry] | reset),
         .test_enable (test_enable),
         .gated_clk   (entry_clk)
@@ -170,6 +186,7 @@ module bjp_lanes
 
     bjp_fma u_fma (
       .clk         (clk),
+      .gate_clk    (lanes_clk),
       .reset       (reset),
       .test_enable (test_enable),
       .in_valid    (issue),

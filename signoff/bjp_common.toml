@@ -96,6 +96,13 @@ patch = "tests/faults/lane_stage_without_operand.patch"
 command = "make -f tests/lanes.mk test-lanes-4"
 says = "loaded without an operand"
 
+# the lanes' own gate blind to the inverter's requests, caught by the lane clock check
+[[fault]]
+name = "lane_clock_without_invert"
+patch = "tests/faults/lane_clock_without_invert.patch"
+command = "make -f tests/lanes.mk test-lanes-4"
+says = "its clock did not bring"
+
 # a working-queue read-data gate open outside reads, caught by the read-data check
 [[fault]]
 name = "queue_read_data_gate_open"

@@ -104,3 +104,55 @@ bind ICGx1_ASAP7_75t_R gated_edge_check u_edge_check (
   .core_clk  (bjp_tb.core_clk),
   .reg_clk   (bjp_tb.reg_clk)
 );
+
+// gates below the lane clock
+// The stage, track and partial-sum gates of the lanes hang below the lanes' own gate, so
+// each of them must get its clock edge in every core_clk cycle in which its enable is
+// high. Each core_clk edge is judged half a cycle later, when every gate has settled.
+module lane_clock_check (
+  input logic clk,
+  input logic enable,
+  input logic test_enable,
+  input logic core_clk
+);
+
+  logic in_lanes = 1'b0;
+  logic wanted = 1'b0;
+  logic armed = 1'b0;
+  realtime core_rise = 0;
+  realtime clock_rise = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int index = 0; index + 8 <= path.len(); index++) begin
+      if (path.substr(index, index + 7) == "u_lanes.") begin
+        in_lanes = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    wanted <= $sampled(enable) === 1'b1 || $sampled(test_enable) === 1'b1;
+    core_rise <= $realtime;
+  end
+
+  always @(posedge clk) begin
+    clock_rise = $realtime;
+  end
+
+  always @(negedge core_clk) begin
+    if (in_lanes && armed && wanted && clock_rise != core_rise) begin
+      $error("lane gate %m enabled on a core_clk edge that its clock did not bring");
+    end
+    armed <= 1'b1;
+  end
+
+endmodule
+
+bind bjp_clock_gate lane_clock_check u_lane_clock_check (
+  .clk         (clk),
+  .enable      (enable),
+  .test_enable (test_enable),
+  .core_clk    (bjp_tb.core_clk)
+);
