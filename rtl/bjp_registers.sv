@@ -47,11 +47,31 @@ module bjp_registers
     end
   end
 
+  // staged write data and cycle count, loaded only in the cycle before their use
   logic [31:0] write_data;
   logic [15:0] pending_cycles;
+  logic        write_data_clk;
+  logic        pending_cycles_clk;
 
-  always_ff @(posedge clk) begin
+  bjp_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (access_valid && access_write && access_address == ADDRESS_SCRATCH),
+    .test_enable (test_enable),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
     write_data <= access_wdata;
+  end
+
+  bjp_clock_gate u_pending_cycles_gate (
+    .clk         (clk),
+    .enable      (cycles_valid),
+    .test_enable (test_enable),
+    .gated_clk   (pending_cycles_clk)
+  );
+
+  always_ff @(posedge pending_cycles_clk) begin
     pending_cycles <= block_cycles;
   end
 
