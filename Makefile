@@ -141,6 +141,14 @@ $(BUILD)/timing_final/summary.txt: $(BUILD)/final/bjp.odb $(SDC_ALL) $(FLOW_COMM
 	PREVIOUS=$< SPEF=$(BUILD)/final/bjp.spef SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(call run_layout,flow/report_timing.tcl,$(@D)/report_timing.log)
 	@cat $(@D)/classes.txt
 
+# clock trees of the final database by part: buffers, sinks, capacitance, wire and latency
+.PHONY: clock-report
+clock-report: $(BUILD)/timing_final/clock_figures.txt
+
+$(BUILD)/timing_final/clock_figures.txt: $(BUILD)/final/bjp.odb $(SDC_ALL) $(FLOW_COMMON) flow/clock_report.tcl flow/clock_figures.tcl
+	@mkdir -p $(@D)
+	PREVIOUS=$< SPEF=$(BUILD)/final/bjp.spef SDC_FILE=$(SDC_FUNC) OUT=$@ $(call run_layout,flow/clock_report.tcl,$(@D)/clock_report.log)
+
 $(BUILD)/place/bjp.png: $(BUILD)/place/bjp.odb flow/picture.tcl flow/views.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/bjp.def PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -20 $(BUILD)/place/picture.log; exit 1; }
 

@@ -34,7 +34,7 @@ views: $(foreach corner,$(CORNERS),$(BUILD)/views/bjp_$(corner).lib)
 backend: gds views
 
 # clock tree, with setup and hold repair
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/bjp.odb $(BACKEND_COMMON) flow/cts.tcl FORCE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/bjp.odb $(BACKEND_COMMON) flow/cts.tcl flow/clock_figures.tcl FORCE
 	$(call stamp)
 
 $(BUILD)/cts/bjp.odb: $(BUILD)/cts/inputs.sha

@@ -18,11 +18,30 @@ set dbu [$block getDbUnitsPerMicron]
 # so it is estimated with M5's values instead.
 set_wire_rc -clock -layer M5
 
-# ICGs with their registers. The gates of the working queue's macro clocks are placed
-# with the macros' own clock buffers further down.
-set moved 0
+# ICGs with their registers. The gates of the macro clocks are placed with the macros'
+# own clock buffers further down. A gate that feeds only other gates (the lanes' own)
+# follows them, so it goes last.
+set gates {}
+set upper_gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    set feeds_gates [expr {$gated ne "NULL"}]
+    if {$gated ne "NULL"} {
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set feeds_gates 0
+            }
+        }
+    }
+    if {$feeds_gates} {
+        lappend upper_gates $inst
+    } else {
+        lappend gates $inst
+    }
+}
+set moved 0
+foreach inst [concat $gates $upper_gates] {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
     set sinks [lsearch -all -inline -not [lmap iterm [$gated getITerms] {$iterm getInst}] $inst]
@@ -89,14 +108,16 @@ puts "SRAM clock pins taken off the clock: [llength [concat {*}[dict values $sra
 
 # The skew bound keeps the builder from trading skew for slack. Registers at the ports
 # must stay within 59 ps (5% of the core period) of the mean arrival, so the tree gets
-# 30. The sink slew is aimed at the slow corner, below the clock pins' 60 ps limit at
-# the typical one.
+# 30. The leaves aim at 55 ps at the slow corner. The libraries' own pace of 38 ps gave
+# 26 ps at the typical corner against the clock pins' limit of 60 there, and bought it
+# with larger and more buffers, most of them in the ungated trunk that runs at idle.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_skew 30
-set tree_sink_slew 55
+set tree_sink_slew 70
+set tree_slew_aim 55
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-    {*}[clock_tree_bounds $tree_skew $tree_sink_slew]
+    {*}[clock_tree_bounds $tree_skew $tree_sink_slew $tree_slew_aim]
 
 # constraints again, now with the port budgets against the built tree
 set ::clock_tree_built 1
@@ -289,6 +310,10 @@ report_checks -path_delay min -scenes fast -format end -group_path_count 5
 report_design_area
 
 check_vt_share "cts"
+
+# clock trees by part, for the power record
+source flow/clock_figures.tcl
+clock_tree_figures cts
 
 write_db $::env(STAGE_DIR)/bjp.odb
 write_def $::env(STAGE_DIR)/bjp.def
