@@ -84,7 +84,10 @@ def main():
     if others:
         sys.exit(f"merge_gds: top cells besides {args.top}: {', '.join(others)}")
 
-    layout.write(args.out)
+    # Every record gets the same zero date, so that one layout always gives the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"merge_gds: {len(merged)} cells merged, black boxes: {', '.join(sorted(black_boxes)) or 'none'}")
     print(f"merge_gds: wrote {args.out}")
 
