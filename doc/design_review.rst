@@ -543,8 +543,8 @@ and is listed here with its fix.
        report and manifest. The layout tool that writes the models times the inputs
        of a gate that carry one signal as switching together and shortens the gate's
        early delay (6.27 ps on the apply unit's AOI321 into ``input_active``, whose
-       A2 and B2 carry ``residual_valid`` and its complement); sign-off's timer, and
-       the tile's, time them one by one. The check judged only each port's worst
+       A2 and B2 carry ``residual_valid`` and its complement); sign-off's timer times
+       them one by one. The check judged only each port's worst
        edge; judged per edge of the data, 2.0's models missed the bar at every corner,
        by up to 7.8 ps on the falling-data hold of ``result_ready`` at SS. Record
        ``runs/handoff.rst``, Package of release 2.0.1.

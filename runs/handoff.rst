@@ -271,8 +271,8 @@ writer's session the worst hold from falling ``residual_valid`` ends at
 ``u_apply.input_active`` through the apply unit's ``_74830_`` (AOI321xp33), whose
 inputs A2 and B2 carry one signal: ``net11081`` to B2, and its complement through
 ``rebuffer11366`` to A2. The layout tool times inputs that carry one signal as
-switching together, which shortens the gate's early delay; the timer of sign-off, and
-of the tile, times them one by one. The layout tool's early delay calculation of the arc
+switching together, which shortens the gate's early delay; sign-off's timer times
+them one by one. The layout tool's early delay calculation of the arc
 (B2 rising, Y falling; its lines are in ``tools/README.rst``) looks up 15.377 ps in the
 table at 16.84 ps of input slew and 0.7265 fF, then takes 6.274 ps off the delay and
 4.588 ps off the slew for the two inputs.

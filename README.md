@@ -74,7 +74,7 @@ check of the timing models, which failed in 2.0 on the TT hold arc of `residual_
 (1.415 ps over the routed block against a 1 ps bar), now passes at every corner. The cause was
 the layout tool that writes the models: it times the inputs of a gate that carry one signal as
 switching together and shortens the gate's early delay (6.27 ps on the apply unit's AOI321 into
-`input_active`), where sign-off's timer and the tile's time them one by one. The models are now
+`input_active`), where sign-off's timer times them one by one. The models are now
 written the way sign-off times. The check now also judges the rising and the falling edge of
 every port apart: judged so, 2.0's models were off at every corner, by up to 8.8 ps on the
 falling-data hold of `result_ready` at SS, on the safe side, which the old check, taking each
