@@ -101,7 +101,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRADES),$(foreach corner,$(COR
 # Power of each grade from the three runs of check-power at that grade, whose activity comes
 # from the same netlist, with the typical corner's parasitics and the grade's own functional
 # constraints from the hand-off
-$(HANDOFF)/power_%.txt: $(foreach run,$(POWER_RUNS),$(CHECKS)/power/%/$(run).saif) $(HANDOFF)/bjp.v $(HANDOFF)/bjp_TT.spef $(HANDOFF)/bjp_func_%_TT.sdc scripts/handoff_power.tcl scripts/bench_period.tcl
+$(HANDOFF)/power_%.txt: $(foreach run,$(POWER_RUNS),$(CHECKS)/power/%/$(run).saif) $(HANDOFF)/bjp.v $(HANDOFF)/bjp_TT.spef $(HANDOFF)/bjp_func_%_TT.sdc scripts/handoff_power.tcl scripts/bench_period.tcl scripts/power_common.tcl
 	@cmp -s $(FINAL_NETLIST) $(HANDOFF)/bjp.v || { echo "the power runs simulated $(FINAL_NETLIST), which is not the hand-off's netlist"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)/power_$*
 	BJP_GRADE=$* LIBERTY_FILES="$(call corner_liberty,TT)" NETLIST=$(HANDOFF)/bjp.v SPEF=$(HANDOFF)/bjp_TT.spef SDC_FILE=$(HANDOFF)/bjp_func_$*_TT.sdc \

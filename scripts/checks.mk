@@ -23,9 +23,9 @@ gate_files = $(1) $(MACRO_MODELS) $(CHECKS)/cells/*.v
 # $(call judge,LOG,PASS_LINE): the run's status, then its last lines, then the pass line
 judge = status=$$?; grep -v '^ *$$' $(1) | tail -12; test $$status -eq 0 && grep -q '$(2)' $(1)
 
-.PHONY: checks check-scan check-reset-x check-power check-slvt report-utilisation
+.PHONY: checks check-scan check-reset-x check-power check-slvt report-utilisation report-power-breakdown
 
-checks: check-scan check-reset-x check-power check-slvt report-utilisation check-views
+checks: check-scan check-reset-x check-power report-power-breakdown check-slvt report-utilisation check-views
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $(PLATFORM_DIR) $(@D)
@@ -96,6 +96,18 @@ check-power: $(foreach dir,$(POWER_DIRS),$(foreach run,$(POWER_RUNS),$(dir)/$(ru
 	    fi; \
 	done; \
 	printf "%b\n" "$$verdicts"; exit $$status
+
+# Where the power of each run goes: macros by instance, the clock trees by part, registers
+# gated and ungated by unit, logic by unit and the hold buffers, at the typical corner
+report-power-breakdown: $(foreach grade,$(GRADES),$(CHECKS)/power/$(grade)/breakdown.txt)
+
+$(CHECKS)/power/%/breakdown.txt: $(foreach run,$(POWER_RUNS),$(CHECKS)/power/%/$(run).saif) scripts/power_breakdown.tcl scripts/power_common.tcl scripts/bench_period.tcl
+	@mkdir -p $(CHECKS)/power/$*/breakdown
+	BJP_GRADE=$* LIBERTY_FILES="$(call corner_liberty,TT)" NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) SDC_FILE=$(SDC_FUNC) \
+	    ACTIVITY_DIR=$(CHECKS)/power/$* WORK_DIR=$(CHECKS)/power/$*/breakdown OUT=$@.new \
+	    $(STA) -no_init -no_splash -exit -threads 4 scripts/power_breakdown.tcl > $(CHECKS)/power/$*/breakdown.log 2>&1 \
+	    || { tail -20 $(CHECKS)/power/$*/breakdown.log; exit 1; }
+	mv $@.new $@
 
 check-slvt:
 	python3 scripts/slvt_share.py $(FINAL_DEF) $(addprefix --lef ,$(LEF_FILES))

@@ -4,69 +4,31 @@ set platform $::env(PLATFORM_DIR)
 set runs {idle quarter workload}
 set limits {idle 0.15 quarter 0.40}
 
+source [file join [file dirname [info script]] bench_period.tcl]
+source [file join [file dirname [info script]] power_common.tcl]
+
 # typical corner
+set liberty_files {}
 foreach vt $::env(VT_FLAVOURS) {
     foreach group {INVBUF_%s_TT_nldm_220122.lib.gz SIMPLE_%s_TT_nldm_211120.lib.gz AO_%s_TT_nldm_211120.lib.gz OA_%s_TT_nldm_211120.lib.gz SEQ_%s_TT_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+        lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
     }
 }
 foreach macro $::env(MACROS) {
-    read_liberty $platform/lib/NLDM/$macro.lib
+    lappend liberty_files $platform/lib/NLDM/$macro.lib
 }
-
-read_verilog $::env(NETLIST)
-link_design bjp
-read_sdc $::env(SDC_FILE)
+read_design $liberty_files
 if {$::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
 }
 
 # The constraints take their period from BJP_GRADE, and the runs in ACTIVITY_DIR must have
 # been simulated at that period, or the ratios would mix two clocks.
-source [file join [file dirname [info script]] bench_period.tcl]
 set grade $::env(BJP_GRADE)
 set period [check_bench_period $runs $::env(ACTIVITY_DIR) "grade $grade"]
 puts "grade $grade, core period [format %.0f $period] ps"
 
-# pass-through flops
-set left_out {}
-foreach cell [get_cells u_pass.*] {
-    dict set left_out [get_full_name $cell] flop
-}
-if {[dict size $left_out] == 0} {
-    error "no pass-through flops under u_pass"
-}
-
-# Walk up the clock tree from those flops. A buffer or inverter is left out once
-# every load of its output is left out, so a buffer shared with other logic stays in.
-set pins [get_pins u_pass.*/CLK]
-while {[llength $pins]} {
-    set next {}
-    foreach pin $pins {
-        set net [get_nets -of_objects $pin]
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1 || [llength [get_ports -quiet -of_objects $net]]} {
-            continue
-        }
-        set cell [get_cells -of_objects $driver]
-        set name [get_full_name $cell]
-        if {[dict exists $left_out $name] || ![regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]} {
-            continue
-        }
-        set shared 0
-        foreach load [get_pins -of_objects $net -filter "direction == input"] {
-            if {![dict exists $left_out [get_full_name [get_cells -of_objects $load]]]} {
-                set shared 1
-                break
-            }
-        }
-        if {!$shared} {
-            dict set left_out $name buffer
-            lappend next {*}[get_pins -of_objects $cell -filter "direction == input"]
-        }
-    }
-    set pins $next
-}
+set left_out [pass_through]
 set flops [llength [lsearch -all [dict values $left_out] flop]]
 set buffers [llength [lsearch -all [dict values $left_out] buffer]]
 puts "left out: $flops pass-through flops and $buffers of their clock buffers"
@@ -94,39 +56,9 @@ foreach cell [get_cells *] {
 }
 puts "counted: $counted standard cells"
 
-proc read_window {file} {
-    set in [open $file]
-    set window [string trim [read $in]]
-    close $in
-    return $window
-}
-
-# The reader takes a backslash only before a bus bracket, so the simulator's other
-# escapes in instance names are dropped from a copy first.
 set scene [sta::cmd_scene]
 foreach run $runs {
-    set saif $::env(ACTIVITY_DIR)/$run.saif
-    set in [open $saif]
-    set text [read $in]
-    close $in
-    regsub -all {\\([^][])} $text {\1} text
-    set copy $::env(ACTIVITY_DIR)/$run.sta.saif
-    set out [open $copy w]
-    puts -nonewline $out $text
-    close $out
-    read_saif -scope bjp_tb/dut $copy
-
-    # The activity must reach every pin and span the run's window, which ends at the
-    # simulator's last event before the window's end, so within one core cycle.
-    lassign [read_window $::env(ACTIVITY_DIR)/$run.window] from to
-    if {![regexp {\(TIMESCALE\s+(\d+)\s*ps\)} $text -> tick] || ![regexp {\(DURATION\s+(\d+)\)} $text -> duration]
-        || abs($duration * $tick - ($to - $from)) > $period} {
-        error "$saif does not span the $run window of [expr {$to - $from}] ps"
-    }
-    with_output_to_variable annotation {report_activity_annotation}
-    if {![regexp {unannotated\s+(\d+)} $annotation -> missing] || $missing != 0} {
-        error "$run: pins without activity\n$annotation"
-    }
+    read_activity $::env(ACTIVITY_DIR) $run $period $::env(ACTIVITY_DIR)
 
     set total 0.0
     foreach flavour [dict values $flavours] {
