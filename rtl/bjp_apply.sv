@@ -474,15 +474,20 @@ module bjp_apply
   end
 
   // window_onehot is the decoded window, kept as its own register to take
-  // the decoder out of the selection path
+  // the decoder out of the selection path. The window stands still while no slot
+  // holds a block, since it selects the operand multiplexers and would toggle them
+  // in every idle cycle. A slot's first issue takes no partial sum, so the turn of
+  // the contexts starts afresh with each block.
   always_ff @(posedge clk) begin
     if (reset) begin
       window <= '0;
       window_onehot <= 4'b0001;
       issue_valid <= 1'b0;
     end else if (advance) begin
-      window <= window + 2'd1;
-      window_onehot <= {window_onehot[2:0], window_onehot[3]};
+      if (|slot_busy) begin
+        window <= window + 2'd1;
+        window_onehot <= {window_onehot[2:0], window_onehot[3]};
+      end
       issue_valid <= select_ready;
     end
   end
