@@ -56,7 +56,16 @@ module bjp_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic       done_clk;
+
+  bjp_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (block_done),
+    .test_enable (test_enable),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
     done_index <= block_index;
     done_singular <= block_singular;
   end

@@ -56,7 +56,16 @@ module bjp_work_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic       pending_clk;
+
+  bjp_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (commit_valid),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     pending_rows_minus_one <= commit_rows_minus_one;
     pending_system_end <= commit_system_end;
     pending_marker <= commit_marker;
