@@ -313,6 +313,17 @@ module bjp_invert
     system_end <= head_system_end;
   end
 
+  // Work clock. The inverter's other gates open only while a block is in work, from
+  // its start to the end of its gap, so they hang below one gate on that state.
+  logic work_clk;
+
+  bjp_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (active | start_block | reset),
+    .test_enable (test_enable),
+    .gated_clk   (work_clk)
+  );
+
   assign chunk_last = chunk_of(rows_minus_one);
 
   always_comb begin
@@ -405,7 +416,7 @@ module bjp_invert
 
   // control state, clocked while a block is in work
   bjp_clock_gate u_control_gate (
-    .clk         (clk),
+    .clk         (work_clk),
     .enable      (active | reset),
     .test_enable (test_enable),
     .gated_clk   (control_clk)
@@ -440,7 +451,7 @@ module bjp_invert
 
   // permutation table
   bjp_clock_gate u_perm_gate (
-    .clk         (clk),
+    .clk         (work_clk),
     .enable      (pivot_go | reset),
     .test_enable (test_enable),
     .gated_clk   (perm_clk)
@@ -493,7 +504,7 @@ module bjp_invert
   end
 
   bjp_clock_gate u_search_gate (
-    .clk         (clk),
+    .clk         (work_clk),
     .enable      (search_active | reset),
     .test_enable (test_enable),
     .gated_clk   (search_clk)
@@ -649,7 +660,7 @@ module bjp_invert
   // before its first chunk is written back today, but this keeps the factor correct if the
   // schedule ever lets those reads trail further.
   bjp_clock_gate u_factor_gate (
-    .clk         (clk),
+    .clk         (work_clk),
     .enable      ((push && arrival_meta.first) | reset),
     .test_enable (test_enable),
     .gated_clk   (factor_clk)
@@ -664,7 +675,7 @@ module bjp_invert
     entry_t stored;
 
     bjp_clock_gate u_entry_gate (
-      .clk         (clk),
+      .clk         (work_clk),
       .enable      ((push && write_pointer == POINTER_BITS'(index)) | reset),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
@@ -820,6 +831,7 @@ module bjp_invert
 
   bjp_reciprocal u_reciprocal (
     .clk         (clk),
+    .gate_clk    (work_clk),
     .reset       (reset),
     .test_enable (test_enable),
     .start       (reciprocal_start),
@@ -839,7 +851,7 @@ module bjp_invert
     logic [LANES-1:0][31:0] stored;
 
     bjp_clock_gate u_chunk_gate (
-      .clk         (clk),
+      .clk         (work_clk),
       .enable      ((queue_write_valid && write_scale && write_chunk == 2'(chunk)) | reset),
       .test_enable (test_enable),
       .gated_clk   (chunk_clk)
@@ -862,7 +874,7 @@ module bjp_invert
   end
 
   bjp_clock_gate u_write_gate (
-    .clk         (clk),
+    .clk         (work_clk),
     .enable      ((outstanding != '0) | reset),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
@@ -930,7 +942,7 @@ module bjp_invert
   end
 
   bjp_clock_gate u_pivot_gate (
-    .clk         (clk),
+    .clk         (work_clk),
     .enable      (pivot_go | pivot_window | reset),
     .test_enable (test_enable),
     .gated_clk   (pivot_clk)
@@ -1004,7 +1016,7 @@ module bjp_invert
                       && arrival_meta.row[1:0] == 2'(row);
 
     bjp_clock_gate u_row_gate (
-      .clk         (clk),
+      .clk         (work_clk),
       .enable      (row_load | reset),
       .test_enable (test_enable),
       .gated_clk   (row_clk)
@@ -1028,7 +1040,7 @@ module bjp_invert
   end
 
   bjp_clock_gate u_store_gate (
-    .clk         (clk),
+    .clk         (work_clk),
     .enable      (output_capturing | reset),
     .test_enable (test_enable),
     .gated_clk   (store_clk)
@@ -1076,7 +1088,7 @@ module bjp_invert
   end
 
   bjp_clock_gate u_cycles_gate (
-    .clk         (clk),
+    .clk         (work_clk),
     .enable      (final_capture | reset),
     .test_enable (test_enable),
     .gated_clk   (cycles_clk)
