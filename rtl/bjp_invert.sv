@@ -313,17 +313,6 @@ module bjp_invert
     system_end <= head_system_end;
   end
 
-  // Work clock. The inverter's other gates open only while a block is in work, from
-  // its start to the end of its gap, so they hang below one gate on that state.
-  logic work_clk;
-
-  bjp_clock_gate u_work_gate (
-    .clk         (clk),
-    .enable      (active | start_block | reset),
-    .test_enable (test_enable),
-    .gated_clk   (work_clk)
-  );
-
   assign chunk_last = chunk_of(rows_minus_one);
 
   always_comb begin
@@ -416,7 +405,7 @@ module bjp_invert
 
   // control state, clocked while a block is in work
   bjp_clock_gate u_control_gate (
-    .clk         (work_clk),
+    .clk         (clk),
     .enable      (active | reset),
     .test_enable (test_enable),
     .gated_clk   (control_clk)
@@ -451,7 +440,7 @@ module bjp_invert
 
   // permutation table
   bjp_clock_gate u_perm_gate (
-    .clk         (work_clk),
+    .clk         (clk),
     .enable      (pivot_go | reset),
     .test_enable (test_enable),
     .gated_clk   (perm_clk)
@@ -504,7 +493,7 @@ module bjp_invert
   end
 
   bjp_clock_gate u_search_gate (
-    .clk         (work_clk),
+    .clk         (clk),
     .enable      (search_active | reset),
     .test_enable (test_enable),
     .gated_clk   (search_clk)
@@ -660,7 +649,7 @@ module bjp_invert
   // before its first chunk is written back today, but this keeps the factor correct if the
   // schedule ever lets those reads trail further.
   bjp_clock_gate u_factor_gate (
-    .clk         (work_clk),
+    .clk         (clk),
     .enable      ((push && arrival_meta.first) | reset),
     .test_enable (test_enable),
     .gated_clk   (factor_clk)
@@ -675,7 +664,7 @@ module bjp_invert
     entry_t stored;
 
     bjp_clock_gate u_entry_gate (
-      .clk         (work_clk),
+      .clk         (clk),
       .enable      ((push && write_pointer == POINTER_BITS'(index)) | reset),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
@@ -831,7 +820,6 @@ module bjp_invert
 
   bjp_reciprocal u_reciprocal (
     .clk         (clk),
-    .gate_clk    (work_clk),
     .reset       (reset),
     .test_enable (test_enable),
     .start       (reciprocal_start),
@@ -851,7 +839,7 @@ module bjp_invert
     logic [LANES-1:0][31:0] stored;
 
     bjp_clock_gate u_chunk_gate (
-      .clk         (work_clk),
+      .clk         (clk),
       .enable      ((queue_write_valid && write_scale && write_chunk == 2'(chunk)) | reset),
       .test_enable (test_enable),
       .gated_clk   (chunk_clk)
@@ -874,7 +862,7 @@ module bjp_invert
   end
 
   bjp_clock_gate u_write_gate (
-    .clk         (work_clk),
+    .clk         (clk),
     .enable      ((outstanding != '0) | reset),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
@@ -942,7 +930,7 @@ module bjp_invert
   end
 
   bjp_clock_gate u_pivot_gate (
-    .clk         (work_clk),
+    .clk         (clk),
     .enable      (pivot_go | pivot_window | reset),
     .test_enable (test_enable),
     .gated_clk   (pivot_clk)
@@ -1016,7 +1004,7 @@ module bjp_invert
                       && arrival_meta.row[1:0] == 2'(row);
 
     bjp_clock_gate u_row_gate (
-      .clk         (work_clk),
+      .clk         (clk),
       .enable      (row_load | reset),
       .test_enable (test_enable),
       .gated_clk   (row_clk)
@@ -1040,7 +1028,7 @@ module bjp_invert
   end
 
   bjp_clock_gate u_store_gate (
-    .clk         (work_clk),
+    .clk         (clk),
     .enable      (output_capturing | reset),
     .test_enable (test_enable),
     .gated_clk   (store_clk)
@@ -1088,7 +1076,7 @@ module bjp_invert
   end
 
   bjp_clock_gate u_cycles_gate (
-    .clk         (work_clk),
+    .clk         (clk),
     .enable      (final_capture | reset),
     .test_enable (test_enable),
     .gated_clk   (cycles_clk)

@@ -7,7 +7,6 @@ module bjp_reciprocal
   import bjp_pkg::*;
 (
   input  logic        clk,
-  input  logic        gate_clk,
   input  logic        reset,
   input  logic        test_enable,
   input  logic        start,
@@ -76,7 +75,7 @@ module bjp_reciprocal
   logic [1:0] operand_kind;
 
   bjp_clock_gate u_operand_gate (
-    .clk         (gate_clk),
+    .clk         (clk),
     .enable      (start | reset),
     .test_enable (test_enable),
     .gated_clk   (operand_clk)
@@ -94,7 +93,7 @@ module bjp_reciprocal
   logic [25:0] triple;
 
   bjp_clock_gate u_triple_gate (
-    .clk         (gate_clk),
+    .clk         (clk),
     .enable      (preparing | reset),
     .test_enable (test_enable),
     .gated_clk   (triple_clk)
@@ -149,7 +148,7 @@ module bjp_reciprocal
   logic step_clk;
 
   bjp_clock_gate u_step_gate (
-    .clk         (gate_clk),
+    .clk         (clk),
     .enable      (preparing | busy | reset),
     .test_enable (test_enable),
     .gated_clk   (step_clk)
@@ -197,7 +196,7 @@ module bjp_reciprocal
   logic result_clk;
 
   bjp_clock_gate u_result_gate (
-    .clk         (gate_clk),
+    .clk         (clk),
     .enable      (finishing | reset),
     .test_enable (test_enable),
     .gated_clk   (result_clk)

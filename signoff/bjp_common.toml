@@ -96,17 +96,10 @@ patch = "tests/faults/lane_stage_without_operand.patch"
 command = "make -f tests/lanes.mk test-lanes-4"
 says = "loaded without an operand"
 
-# the lanes' own gate blind to the inverter's requests, caught by the nested gate check
+# the lanes' own gate blind to the inverter's requests, caught by the lane clock check
 [[fault]]
 name = "lane_clock_without_invert"
 patch = "tests/faults/lane_clock_without_invert.patch"
-command = "make -f tests/lanes.mk test-lanes-4"
-says = "its clock did not bring"
-
-# the inverter's work gate closed in a block's start cycle, caught by the nested gate check
-[[fault]]
-name = "work_gate_late"
-patch = "tests/faults/work_gate_late.patch"
 command = "make -f tests/lanes.mk test-lanes-4"
 says = "its clock did not bring"
 

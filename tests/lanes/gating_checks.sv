@@ -105,19 +105,18 @@ bind ICGx1_ASAP7_75t_R gated_edge_check u_edge_check (
   .reg_clk   (bjp_tb.reg_clk)
 );
 
-// gates below another gate
-// The lanes' stage, track and partial-sum gates hang below the lane gate, and the
-// inverter's gates below its work gate, so each of them must get its clock edge in every
-// core_clk cycle in which its enable is high. Each core_clk edge is judged half a cycle
-// later, when every gate has settled.
-module nested_gate_check (
+// gates below the lane clock
+// The stage, track and partial-sum gates of the lanes hang below the lanes' own gate, so
+// each of them must get its clock edge in every core_clk cycle in which its enable is
+// high. Each core_clk edge is judged half a cycle later, when every gate has settled.
+module lane_clock_check (
   input logic clk,
   input logic enable,
   input logic test_enable,
   input logic core_clk
 );
 
-  logic nested = 1'b0;
+  logic in_lanes = 1'b0;
   logic wanted = 1'b0;
   logic armed = 1'b0;
   realtime core_rise = 0;
@@ -127,8 +126,8 @@ module nested_gate_check (
     string path;
     path = $sformatf("%m");
     for (int index = 0; index + 8 <= path.len(); index++) begin
-      if (path.substr(index, index + 7) == "u_lanes." || path.substr(index, index + 8) == "u_invert.") begin
-        nested = 1'b1;
+      if (path.substr(index, index + 7) == "u_lanes.") begin
+        in_lanes = 1'b1;
       end
     end
   end
@@ -143,15 +142,15 @@ module nested_gate_check (
   end
 
   always @(negedge core_clk) begin
-    if (nested && armed && wanted && clock_rise != core_rise) begin
-      $error("clock gate %m enabled on a core_clk edge that its clock did not bring");
+    if (in_lanes && armed && wanted && clock_rise != core_rise) begin
+      $error("lane gate %m enabled on a core_clk edge that its clock did not bring");
     end
     armed <= 1'b1;
   end
 
 endmodule
 
-bind bjp_clock_gate nested_gate_check u_nested_check (
+bind bjp_clock_gate lane_clock_check u_lane_clock_check (
   .clk         (clk),
   .enable      (enable),
   .test_enable (test_enable),
