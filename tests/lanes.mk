@@ -36,7 +36,7 @@ $(addprefix test-lanes-,$(LANE_COUNTS)): test-lanes-%: $(LANES_DIR)/runs.txt
 	        echo "pass  lanes $* $$name"; \
 	    else \
 	        echo "FAIL  lanes $* $$name"; \
-	        grep -m 3 -e ERROR -e 'BENCH FAIL' "$$log" | sed 's/^/      /'; \
+	        grep -e ERROR -e 'BENCH FAIL' "$$log" | awk '!seen[$$2]++' | head -6 | sed 's/^/      /'; \
 	        failed=$$((failed + 1)); \
 	    fi; \
 	done < $<; \
