@@ -107,12 +107,15 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the clock: [llength [concat {*}[dict values $sram_clocks]]], [llength [concat {*}[dict values $sram_gates]]] of them on clock gates"
 
 # The skew bound keeps the builder from trading skew for slack. Registers at the ports
-# must stay within 59 ps (5% of the core period) of the mean arrival, so the tree gets
-# 30. The leaves aim at 55 ps at the slow corner. The libraries' own pace of 38 ps gave
+# must stay within 50 ps (5% of the 1 GHz period) of the mean arrival, so the tree gets
+# 40. The builder keeps about 52 ps back for what legalizing and routing may add, and a
+# bound of 30 left it less than nothing, so it padded the trunk with delay buffers to
+# balance every gate and ungated register exactly. The leaves aim at 55 ps at the slow
+# corner. The libraries' own pace of 38 ps gave
 # 26 ps at the typical corner against the clock pins' limit of 60 there, and bought it
 # with larger and more buffers, most of them in the ungated trunk that runs at idle.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set tree_skew 30
+set tree_skew 40
 set tree_sink_slew 70
 set tree_slew_aim 55
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
