@@ -555,6 +555,82 @@ and is listed here with its fix.
        fail on every run on a copy of the TT model with one hold arc moved by 2 ps.
      - hand-off ``liberty_check`` with its probe
 
+Review of the power recovery
+============================
+
+Release 2.1 takes power out of 2.0.1's block on the same die and pins. Its design
+changes were reviewed against the power breakdown of 2.0.1 (record
+``runs/power_recovery.rst``), one case for each change, with the check that must
+fail if the change is wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The inverse store's four macros were clocked on every edge, and their model
+       charges the clock pin on every edge: 10.76 of the block's 15.51 mW at idle
+       at 1 GHz, and 11.3 mW at every load.
+     - high
+     - Each store macro's clock goes through its own gate beside the macro, opened
+       by the registered request (``ce_in``) that the macro samples, as the working
+       queue's macros are, and the gate is the kit's ICGx4.
+     - the store macro model's edge check in every bench run, with the fault
+       ``store_gate_open``; sign-off's gating slack and macro hold at every corner
+   * - P2
+     - The lanes' 36 stage, track and partial-sum gates stood on the ungated trunk,
+       whose 130 gate clock pins were a third of its 803.5 fF of pins, although the
+       lanes idle together.
+     - medium
+     - One lane gate ahead of them, open while apply or the inverter requests the
+       lanes or an issue is in flight. Every gate below opens only on an issue, a
+       track valid bit or a write enable, and an issue needs a request.
+     - the lane clock check of the lane runs (every gate below gets its edge
+       whenever its enable is high), with the fault ``lane_clock_without_invert``;
+       the first draft, whose lane clock was declared after the track gates and so
+       left them on an undriven net, failed every lane run on that check
+   * - P3
+     - 67 staging flops (the register file's write data and cycle count, the
+       store's, the sequencer's and the working queue's staged event fields) loaded
+       in every cycle, although each is read only with its event's registered copy.
+     - low
+     - Each group loads through a gate on the event that it stages.
+     - the bench's register, directed and workload runs and the lane runs;
+       equivalence of the netlist with the RTL
+   * - P4
+     - Apply's issue window turned in every idle cycle and toggled the operand
+       multiplexers over every slot's buffered columns: most of apply's 0.254 mW of
+       logic at idle, 15% of the counted idle power.
+     - medium
+     - The window stands still while no slot holds a block. A slot's first issue
+       takes no partial sum, so the contexts' turn may start afresh with each block.
+     - the bench's results and its ``apply_block_cycles`` of 64/``LANES`` at 2, 4
+       and 8 lanes
+   * - P5
+     - The tree's leaves aimed at the libraries' pace of 37.8 ps at SS, which gave
+       26.5 ps at TT against the clock pins' 60 ps there, and the trunk held 44
+       BUFx12f among 87 buffers.
+     - low
+     - The leaves aim at 55 ps at SS, with a sink limit of 70 ps.
+     - sign-off's clocks check (clock-pin slew at TT), setup and hold at every
+       corner
+   * - P6
+     - The tree builder keeps about 52 ps back for legalizing and routing, and the
+       skew bound of 30 ps left it nothing, so it balanced every gate and ungated
+       register exactly with chains of delay buffers: 104 buffers in the ungated
+       trunk and 1,176 in all at the clock-tree stage of the 2.1 netlist.
+     - medium
+     - A skew bound of 40 ps, inside the 50 ps of the mean that registers on port
+       paths must keep at 1 GHz: 69 trunk buffers, 927 in all, and a tree 30 ps
+       earlier.
+     - sign-off's clocks check (registers on port paths against the mean), setup
+       and hold at every corner
+
 Shown on the layout
 ===================
 

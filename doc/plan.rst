@@ -538,19 +538,35 @@ queue), and two groups at the stream ports, the residual beat registers on
 ``result_ready``. A gate stands high in the tree and sees its clock up to about
 200 ps before the registers at the slow corner, so these enables have that much less
 of the period than a register's data input; the port-driven ones keep about 250 ps
-from the pin at 1 GHz. Sign-off times every gate's enable at each corner. The working queue's
-macros have their read and write clocks gated as well, each through its own gate
-beside the macro, opened by the registered read or write request that the macro
-samples on that edge (``ren_in``, ``wen_in``), so the macro sees a clock edge only
-in a cycle in which it reads or writes. These eight gates are the kit's ICGx4, to
-which the clock-tree stage changes them, because the smallest gate gives the macro's
-25 fF clock pin about 390 ps of slew at the slow corner. The macro model draws its clock pins'
-energy on every edge, enabled or not, and at full load the queue reads in about 12%
-of the cycles and each macro writes in about 7%, so the gates take the queue's
-clock power from about 4.6 mW to about 0.5 mW a macro (activity of the workload
-run). The inverse store's clock is not gated. The lanes add operand
-isolation as described above. The pass-through flops and the synchronisers are
-never gated.
+from the pin at 1 GHz. Sign-off times every gate's enable at each corner.
+
+Every SRAM macro has its clocks gated, each clock through its own gate beside the
+macro, opened by the registered request that the macro samples on that edge
+(``ren_in`` and ``wen_in`` of a working-queue macro, ``ce_in`` of an inverse-store
+macro), so a macro sees a clock edge only in a cycle in which it reads or writes.
+These twelve gates are the kit's ICGx4, to which the clock-tree stage changes them,
+because the smallest gate gives the macro's 25 fF clock pin about 390 ps of slew at
+the slow corner. The macro model draws its clock pins' energy on every edge, enabled
+or not. At full load the queue reads in about 12% of the cycles and each macro
+writes in about 7%, and the store's active pair is read in about 45% of the cycles
+while the setup pair is written in under 1% (activity of the workload run). Without the gates the four store macros alone drew
+10.8 of the block's 15.5 mW at idle at 1 GHz (release 2.0.1).
+
+The lanes idle together, so their stage, track and partial-sum gates hang below one
+lane gate. It opens while apply or the inverter requests the lanes, or while an
+issue is still in flight (a track valid bit or a partial-sum write enable is set).
+Every gate below it opens only on an issue, a track valid bit or a write enable,
+and an issue needs a request, so the lane gate is open in every cycle in which a
+gate below it is. Its enable comes from flops or a few gates behind them, and it
+sees its clock about 260 ps before the registers at the slow corner, which leaves
+it most of the period. At idle the ungated tree reaches one lane gate in place of
+36. Staged fields that are read only with
+their event's registered copy (the register file's write data and cycle count, and
+the finished-block and commit fields of the store, the sequencer and the working
+queue) load through a gate on that event. Apply's issue window stands still while
+no slot holds a block, because it selects the operand multiplexers over every slot's
+buffered columns, and a slot's first issue takes no partial sum. The lanes add operand
+isolation as described above. The pass-through flops and the synchronisers are never gated.
 
 Standard-cell power is measured on the final netlist from three testbench runs.
 The sustained ``workload`` run is full load, and it runs apply and setup together
@@ -1164,8 +1180,17 @@ bank's 8 mA path.
 The core clock enters at the middle of the south edge. The macros' clock pins are
 balanced early on the tree, before hold buffers are added, because their 50 ps
 hold applies at all corners: each macro gets its own buffer at its pin edge, fed
-from the ungated tree, and the queue macros' clock gates stand beside that
-buffer. The other clock gates are placed with their registers.
+from the ungated tree, and the macro's clock gates stand beside that buffer. The
+other clock gates are placed with their registers, and the lane gate at the centre
+of the gates it feeds. The leaves of the tree aim at a slew of 55 ps at the slow
+corner. The libraries' own pace of 38 ps gave 26 ps at the typical corner, against
+the clock pins' limit of 60 ps there, and it took larger and more buffers, most of
+them in the ungated trunk that runs in every cycle. The tree's skew bound is 40 ps,
+inside the 50 ps in which registers on port paths must stay of the mean arrival at
+1 GHz. The builder keeps about 52 ps back for what legalizing and routing may add, and a
+bound of 30 ps left it nothing, so it balanced every gate and ungated register exactly
+with chains of delay buffers: 1,176 buffers against 927 with 40 ps, and a tree 30 ps
+later.
 
 
 Targets
