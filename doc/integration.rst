@@ -244,11 +244,12 @@ tile's drop up to our strap ends adds to it. Sign-off reads 1.55% (10.9 mV) on V
 (11.1 mV) on VSS, both at the south pair of the working queue (run record
 ``runs/core_inset.rst``).
 
-The working-queue macros have their read and write clocks gated, each through its
-own gate beside the macro, so a macro sees a clock edge only in a cycle in which it
-reads or writes. The tile sees this as lower macro power. At full load it takes the
-clock power of each queue macro from about 4.6 mW to about 0.5 mW by the macro's
-typical model. The inverse store's clock is not gated.
+Every SRAM macro has its clocks gated, each through its own gate beside the macro,
+so a macro sees a clock edge only in a cycle in which it reads or writes. The tile
+sees this as lower macro power. At full load it takes the clock power of each queue
+macro from about 4.6 mW to about 0.5 mW by the macro's typical model, and that of the
+inverse-store macros from about 2.8 mW each to about 1.3 mW for the pair that apply
+reads and 0.15 mW for the pair that the inverter writes.
 
 
 Clocks, resets and timing budgets
@@ -269,11 +270,11 @@ clock pins of the registers and macros, and the tile's tree must allow for them.
      - at the SRAM clock pins, SS
    * - ``core_clk``
      - 1.0 ns (1 GHz) or 1.176 ns (850 MHz)
-     - 332.7 to 355.6 ps (skew 22.9 ps)
-     - 335.8 to 339.8 ps (inverse store), 347.3 to 371.1 ps (working queue)
+     - 295.5 to 322.1 ps (skew 26.6 ps)
+     - 302.3 to 311.8 ps (inverse store), 314.9 to 323.6 ps (working queue)
    * - ``reg_clk``
      - 5.0 ns
-     - 99.2 to 104.7 ps (skew 5.6 ps)
+     - 122.4 to 129.5 ps (skew 7.2 ps)
      - none
 
 The clock uncertainty is 35 ps for setup and 8 ps for hold. Both resets are active
@@ -429,9 +430,9 @@ runs have no cell delays. The ratios count the standard cells without the
 pass-through flops and the clock buffers that drive only them, and they leave the
 macros aside.
 
-The figures below are those of the hand-off's power reports of release 2.0,
+The figures below are those of the hand-off's power reports of release 2.1,
 ``power_1ghz.txt`` and ``power_850mhz.txt``: the same netlist, with the testbench run at
-each grade's period (run record ``runs/grade_1ghz.rst``).
+each grade's period (run record ``runs/power_recovery.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -445,19 +446,19 @@ each grade's period (run record ``runs/grade_1ghz.rst``).
      - quarter, 850 MHz
      - full, 850 MHz
    * - internal
-     - 13.294
-     - 15.858
-     - 22.623
-     - 11.306
-     - 13.379
-     - 19.240
+     - 2.068
+     - 5.211
+     - 13.860
+     - 1.760
+     - 4.555
+     - 11.789
    * - switching
-     - 1.163
-     - 3.072
-     - 7.973
-     - 0.989
-     - 2.515
-     - 6.781
+     - 0.738
+     - 2.636
+     - 7.777
+     - 0.628
+     - 2.324
+     - 6.614
    * - leakage
      - 1.052
      - 1.048
@@ -466,66 +467,66 @@ each grade's period (run record ``runs/grade_1ghz.rst``).
      - 1.048
      - 1.047
    * - clock tree
-     - 1.067
-     - 1.656
-     - 3.233
-     - 0.909
-     - 1.379
-     - 2.750
+     - 0.723
+     - 1.288
+     - 2.813
+     - 0.616
+     - 1.122
+     - 2.394
    * - registers
-     - 0.367
-     - 1.933
-     - 5.947
-     - 0.313
-     - 1.563
-     - 5.059
+     - 0.256
+     - 1.775
+     - 6.013
+     - 0.219
+     - 1.579
+     - 5.114
    * - logic
-     - 0.270
-     - 2.059
-     - 6.565
-     - 0.232
-     - 1.661
-     - 5.584
+     - 0.015
+     - 1.779
+     - 6.484
+     - 0.015
+     - 1.590
+     - 5.516
    * - macros (estimate, Liberty only)
-     - 11.791
-     - 12.315
-     - 13.884
-     - 10.181
-     - 10.626
-     - 11.961
+     - 1.031
+     - 2.220
+     - 5.542
+     - 1.031
+     - 2.077
+     - 4.868
    * - pass-through flops and their clock buffers, apart
-     - 2.014
-     - 2.014
-     - 2.014
-     - 1.713
-     - 1.713
-     - 1.713
+     - 1.832
+     - 1.832
+     - 1.832
+     - 1.558
+     - 1.558
+     - 1.558
    * - whole block
-     - 15.509
-     - 19.977
-     - 31.643
-     - 13.347
-     - 16.942
-     - 27.068
+     - 3.858
+     - 8.894
+     - 22.685
+     - 3.440
+     - 7.926
+     - 19.450
    * - counted in the ratios
-     - 1.704
-     - 5.648
-     - 15.745
-     - 1.454
-     - 4.603
-     - 13.394
+     - 0.994
+     - 4.842
+     - 15.310
+     - 0.850
+     - 4.290
+     - 13.023
    * - ratio to full load (at most 15% idle, 40% quarter rate)
-     - 10.8%
-     - 35.9%
+     - 6.5%
+     - 31.6%
      -
-     - 10.9%
-     - 34.4%
+     - 6.5%
+     - 32.9%
      -
 
 The internal, switching and leakage rows are of the whole block. The drop analysis
 counts each macro at 3.53 mW at 1 GHz (3 mW at 850 MHz) more than its Liberty power, as
-the specification asks; the drop is 1.82% on VDD and 1.86% on VSS at 1 GHz, 1.55% and
-1.59% at 850 MHz.
+the specification asks; the drop is 1.81% on VDD and 1.86% on VSS at 1 GHz, 1.54% and 1.59% at
+850 MHz.
 
 Both SRAM macros have only a typical Liberty view, which serves every corner. Every
 macro power figure, in all three runs, is therefore an estimate, and so is every
@@ -533,6 +534,30 @@ timing path that starts or ends at a macro, at every corner (these are timed wit
 10% derate in place of 5%). Every port is registered beside its pin, so no port arc
 of the Liberty models passes through a macro.
 
+
+Moving from 2.0.1 to 2.1
+========================
+
+Nothing changes in placement, pins or supply: the die, the rows, the core inset, every
+signal pin and the supply pins are 2.0.1's (``make check-pins`` and ``make check-views``
+pass), and so are the supply contract and every cycle count seen at a port. The tile
+takes every file of the package again: the GDS, LEF, netlist, parasitics, timing models,
+constraints and power reports are new, because the RTL and the clock tree changed.
+
+* Power. Every SRAM macro's clock is now gated, the inverse store's as the working
+  queue's, and the tree is smaller. At 1 GHz the whole block draws 3.858 mW at idle
+  (15.509 in 2.0.1) and 22.685 mW at full load (31.643), by the typical models of the
+  macros (the Power section gives both grades).
+* Clock insertion delays. The tree comes earlier: the registers 295.5 to 322.1 ps after
+  our clock pin at SS (332.7 to 355.6 ps in 2.0.1) and the macros 302.3 to 323.6 ps
+  (335.8 to 371.1 ps), while the register clock's tree comes later, 122.4 to 129.5 ps
+  (99.2 to 104.7 ps). A tile that balanced its tree to 2.0.1's balances again to the
+  table in Clocks, resets and timing budgets.
+* Timing models. The six models are written from the new layout in the same way as
+  2.0.1's, and the package's own check compares them with the routed block at each
+  corner and edge.
+* The IR-drop contract is unchanged: the drop analysis still takes each SRAM at
+  3.53 mW at 1 GHz (3 mW at 850 MHz), more than the gated macros draw.
 
 Moving from 2.0 to 2.0.1
 ========================
