@@ -7,7 +7,10 @@ four-phase register port on ``reg_clk``, one active-low reset per clock and the
 scan ports. The outputs are driven straight from flops, and the stream inputs
 are registered before it is used. Signals are sampled at the rising edge of their
 clock. The behaviour behind the ports, the arithmetic and the minimum reset
-lengths are given in the Dentex-BJP specification.
+lengths are given in the Dentex-BJP specification. Inside the block every SRAM
+macro's clock is gated by its registered request, the inverse store's as the working
+queue's, and most register groups are gated by their load condition. None of this is
+seen at the ports: every cycle count and every ordering below holds with the gates.
 
 
 Ports
