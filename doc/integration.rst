@@ -446,12 +446,12 @@ each grade's period (run record ``runs/power_recovery.rst``).
      - quarter, 850 MHz
      - full, 850 MHz
    * - internal
-     - 2.068
-     - 5.211
-     - 13.860
-     - 1.760
-     - 4.555
-     - 11.789
+     - 2.029
+     - 5.140
+     - 13.691
+     - 1.727
+     - 4.493
+     - 11.645
    * - switching
      - 0.738
      - 2.636
@@ -467,19 +467,19 @@ each grade's period (run record ``runs/power_recovery.rst``).
      - 1.048
      - 1.047
    * - clock tree
-     - 0.723
-     - 1.288
-     - 2.813
-     - 0.616
-     - 1.122
-     - 2.394
+     - 0.733
+     - 1.298
+     - 2.819
+     - 0.625
+     - 1.130
+     - 2.399
    * - registers
-     - 0.256
-     - 1.775
-     - 6.013
-     - 0.219
-     - 1.579
-     - 5.114
+     - 0.247
+     - 1.734
+     - 5.877
+     - 0.211
+     - 1.542
+     - 4.999
    * - logic
      - 0.015
      - 1.779
@@ -495,32 +495,32 @@ each grade's period (run record ``runs/power_recovery.rst``).
      - 2.077
      - 4.868
    * - pass-through flops and their clock buffers, apart
-     - 1.832
-     - 1.832
-     - 1.832
-     - 1.558
-     - 1.558
-     - 1.558
+     - 1.793
+     - 1.793
+     - 1.793
+     - 1.525
+     - 1.525
+     - 1.525
    * - whole block
-     - 3.858
-     - 8.894
-     - 22.685
-     - 3.440
-     - 7.926
-     - 19.450
+     - 3.818
+     - 8.823
+     - 22.515
+     - 3.406
+     - 7.864
+     - 19.306
    * - counted in the ratios
      - 0.994
-     - 4.842
-     - 15.310
+     - 4.811
+     - 15.180
      - 0.850
-     - 4.290
-     - 13.023
+     - 4.262
+     - 12.913
    * - ratio to full load (at most 15% idle, 40% quarter rate)
      - 6.5%
-     - 31.6%
+     - 31.7%
      -
-     - 6.5%
-     - 32.9%
+     - 6.6%
+     - 33.0%
      -
 
 The internal, switching and leakage rows are of the whole block. The drop analysis
@@ -545,8 +545,8 @@ takes every file of the package again: the GDS, LEF, netlist, parasitics, timing
 constraints and power reports are new, because the RTL and the clock tree changed.
 
 * Power. Every SRAM macro's clock is now gated, the inverse store's as the working
-  queue's, and the tree is smaller. At 1 GHz the whole block draws 3.858 mW at idle
-  (15.509 in 2.0.1) and 22.685 mW at full load (31.643), by the typical models of the
+  queue's, and the tree is smaller. At 1 GHz the whole block draws 3.818 mW at idle
+  (15.509 in 2.0.1) and 22.515 mW at full load (31.643), by the typical models of the
   macros (the Power section gives both grades).
 * Clock insertion delays. The tree comes earlier: the registers 295.5 to 322.1 ps after
   our clock pin at SS (332.7 to 355.6 ps in 2.0.1) and the macros 302.3 to 323.6 ps

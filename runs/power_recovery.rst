@@ -389,3 +389,24 @@ the trunk's pins and wire are 485.0 and 368.0 fF (803.5 and 474.1 in 2.0.1), rou
 clock wire is 31,322 um (31,248), and the registers see their clock 313.3 to 359.9 ps
 after the pin at SS (354.9 to 400.3), the macros 286.9 to 320.0 ps (326.0 to 354.5).
 
+The clean run
+-------------
+
+``make signoff`` on a clean checkout of ``f3c1072`` (133 minutes) rebuilt the layout byte
+for byte as an earlier build of the same commit, the GDS included, and both sign-off runs
+ended SIGNOFF PASS (29 checks each, lock included). Every own check passed at both grades.
+It ended with exit 2 at the hand-off's model check::
+
+    SS: clock-to-output late +1.149 ps at result_data[47] falling (570.412 / 569.263)
+        also residual_ready rising +1.101, pass_out_data[391] falling +1.056
+    TT: largest +0.662 ps, FF: largest +0.575 ps
+    FAIL: differences beyond 1 ps at 1 of 3 corners, 0 arcs on one side only
+
+The three arcs are late clock-to-output at SS, and the models read them later than the
+routed block, the safe side. 2.0.1's largest at SS was +0.769 ps. The cause was not traced
+in this run; the tree's slower leaves, 55 ps at SS in place of 38, are the change that
+those arcs go through. The hand-off's power reports read slightly less than the breakdown
+(3.818 against 3.858 mW whole at idle at 1 GHz, 0.733 against 0.723 mW for the clock tree),
+because they time the slews with the hand-off's own constraints; the targets are judged on
+the hand-off's reports, and the counted figures on ``make check-power``.
+

@@ -316,3 +316,21 @@ the utilisation counts cells, taps and macros over the core.
      - 648 tracks
      - 0 judged markers
      - SIGNOFF PASS with the release bars, 30 checks, record 28 of 28; 49 minutes
+   * - clean ``make signoff`` of the first 2.1 netlist (``power_recovery.rst``)
+     - ``ddf2050``
+     - GDS, views, whole sign-off run at 1 GHz; stopped in the 850 MHz run
+     - +55.8 ps at 1 GHz
+     - 0
+     - +9.4 ps
+     - n/a
+     - 0 judged markers
+     - SIGNOFF FAIL for bjp_1ghz (28 passed; faults: the lane runs printed the new lane clock check's lines first and hid the stage check's message that ``lane_stage_without_operand`` asks for); power at 1 GHz counted 1.125 / 5.027 / 15.649 mW, clock tree 0.854 mW at idle; stopped when the skew bound was found
+   * - clean ``make signoff`` of 2.1 (``power_recovery.rst``)
+     - ``f3c1072``
+     - GDS, views, whole sign-off run of each grade, own checks at both grades, hand-off package
+     - +45.8 ps at 1 GHz, +157.1 ps at 850 MHz
+     - 0
+     - +10.4 ps
+     - 431 tracks
+     - 0 judged markers
+     - byte-equal to an earlier build of the same commit, GDS included; SIGNOFF PASS for bjp_1ghz (29, lock included) and bjp (29); own checks pass at both grades; power at 1 GHz counted 0.994 / 4.842 / 15.310 mW, clock tree 0.733 mW at idle (hand-off report); model check FAIL at SS (+1.149 ps, late clock-to-output of ``result_data[47]``), TT +0.662, FF +0.575 ps, so no ``liberty_check.txt`` or manifest; 133 minutes, exit 2

@@ -17,47 +17,50 @@ keeps the review table. The run records are in [runs/](runs/).
 
 ## Targets and results
 
-Release 2.0.1 is the layout of 2.0 with its hand-off completed: the timing models are written
-again and pass the package's own model check at every corner, and `make signoff` ends without
-error. The RTL, the constraints, the floorplan and the layout flow are those of 2.0. All figures
-come from one `make signoff` on a clean checkout of commit `d379688`: the flow to GDS and
-the hand-off views, the whole sign-off run of each grade on the same layout
-(`signoff/bjp_1ghz.toml` and `signoff/bjp.toml`), the project's own checks at both frequencies
-on the same final netlist and the hand-off package with the constraints and power of both
-grades (172 minutes, exit 0). Both sign-off runs ended **SIGNOFF PASS**
-(28 checks each: the lock check found no locked copy of the limits beside the clean
-checkout and did not apply), every own check
-passed at both grades, and the package is complete with its
-model check and manifest (28 files). The layout is 2.0's (checksums below). The release runs of both configurations on this layout then ended **SIGNOFF PASS** with the release bars (30 checks each, record 28 of 28). Records:
-[runs/handoff.rst](runs/handoff.rst) (Package of release 2.0.1),
-[runs/grade_1ghz.rst](runs/grade_1ghz.rst), [runs/runs.rst](runs/runs.rst), figures in
-[runs/signoff.csv](runs/signoff.csv). The SRAM macros have only typical timing and power
-views, so every figure that touches them is an estimate. Release 1.2 (850 MHz, commit
-`1aca527`) stands beside each figure; the layout figures of 2.0.1 are those of 2.0.
+Release 2.1 takes power out of 2.0.1's block on the same die, rows and pins, at both grades.
+Every SRAM macro's clock is now gated, the lanes' gates hang below one lane gate, staging
+registers and apply's issue window no longer toggle in idle cycles, and the clock tree is
+rebuilt at its causes (Release 2.1 below, run record
+[runs/power_recovery.rst](runs/power_recovery.rst)). All figures come from one `make signoff`
+on a clean checkout of commit `f3c1072`: the flow to GDS and the hand-off views, the whole
+sign-off run of each grade on the same layout (`signoff/bjp_1ghz.toml` and
+`signoff/bjp.toml`), the project's own checks at both frequencies on the same final netlist
+and the hand-off package with the constraints and power of both grades (133 minutes, exit 2). Both sign-off runs ended **SIGNOFF PASS** with 29 checks each, lock included, and every own check passed at both grades, but the hand-off's own model check failed at SS by 0.149 ps, so the package lacks `liberty_check.txt` and its manifest.
+The `--release` runs of both configurations on this layout are not yet made, so 2.1 is signed
+off by the clean run but not released. Records: [runs/power_recovery.rst](runs/power_recovery.rst),
+[runs/runs.rst](runs/runs.rst), figures in [runs/signoff.csv](runs/signoff.csv). The SRAM
+macros have only typical timing and power views, so every figure that touches them is an
+estimate. Release 2.0.1 (commit `d379688`) stands beside each figure.
 
-| target | limit | 2.0.1 at 1 GHz | 2.0.1 at 850 MHz | 1.2 at 850 MHz | state |
+| target | limit | 2.1 at 1 GHz | 2.1 at 850 MHz | 2.0.1 at 1 GHz | state |
 |---|---|---|---|---|---|
-| setup at SS 0.63 V 100 C | 1.0 ns / 1.176 ns, 35 ps uncertainty | +53.3 ps (FMA stage 1) | +162.6 ps (a pass-through input) | +53.0 ps | met |
-| hold at FF | 8 ps uncertainty, 0 ps external minimum delay | +9.4 ps (a pass-through input) | +9.4 ps | +10.3 ps | met |
+| whole block at idle (hand-off power report) | at most 6.0 mW at 1 GHz | 3.818 mW | 3.406 mW | 15.509 mW | met |
+| whole block at full load | at most 27.0 mW at 1 GHz | 22.515 mW | 19.306 mW | 31.643 mW | met |
+| counted in the ratios at idle (`make check-power`) | at most 1.40 mW at 1 GHz | 0.994 mW | 0.850 mW | 1.708 mW | met |
+| counted in the ratios at full load | at most 15.0 mW at 1 GHz | 15.310 mW | 13.023 mW | 15.878 mW | **missed** by 0.31 mW |
+| idle power | at most 15% of full load | 0.994 mW, 6.5% of 15.310 mW | 0.850 mW, 6.5% of 13.023 mW | 10.8% | met |
+| quarter-rate power | at most 40% of full load | 4.842 mW, 31.6% | 4.290 mW, 32.9% | 35.8% | met |
+| clock-tree row at idle (hand-off power report) | at most 0.80 mW at 1 GHz | 0.733 mW | 0.625 mW | 1.067 mW | met |
+| clock tree, insertion at SS | no later than 2.0.1's 355.6 ps at the registers and 371.1 ps at the macros | 935 buffers; 295.5 to 322.1 ps at the registers, 302.3 to 323.6 ps at the macros (clock-tree stage) | same tree | 1,157 buffers; 332.7 to 355.6 ps, 335.8 to 371.1 ps | met |
+| setup at SS 0.63 V 100 C | 1.0 ns / 1.176 ns, 35 ps uncertainty | +45.8 ps | +157.1 ps | +53.3 ps | met |
+| hold at FF | 8 ps uncertainty, 0 ps external minimum delay | +10.4 ps | +10.4 ps | +9.4 ps | met |
 | register clock, scan shift | 200 MHz, 100 MHz | met in both modes | met in both modes | met | met |
-| slew, capacitance | 320 ps, Liberty limits | 0 pins over at every corner | 0 pins over | 0 pins over | met |
-| port budgets, drive and load | locked limits of each grade (451/400/549 ps at 1 GHz, 530/470/645 ps at 850 MHz) | sdc, constrained and clocks pass; port skew 26.8 ps (at most 50) | port skew 26.8 ps (at most 58.8) | port skew 15.3 ps | met |
-| gating enables ahead of their clock gates | timed at every corner | met; worst port-driven enable +114 ps (flow) | met | met | met |
-| static IR drop | at most 3% per rail, fed at the strap ends | 1.82% VDD, 1.86% VSS at 3.53 mW a macro | 1.55%, 1.59% at 3.0 mW | 1.55%, 1.59% | met |
-| DRC | the kit's deck | 0 judged markers on the sign-off draw and twelve seed draws (221 of 273 windows judged in all, 14 of 21 on the south edge and 19 of 21 on the north edge) | same layout | 0 judged, 220 of 273 windows | met where judged |
+| slew, capacitance | 320 ps, Liberty limits; clock pins 60 ps at TT | 0 pins over at every corner; clock pins 37.3 ps at TT | 0 pins over | 0 pins over; 26.5 ps | met |
+| port budgets, drive and load | locked limits of each grade (451/400/549 ps at 1 GHz, 530/470/645 ps at 850 MHz) | sdc, constrained and clocks pass; port skew 20.8 ps (at most 50) | port skew 20.8 ps (at most 58.8) | port skew 26.8 ps | met |
+| gating enables ahead of their clock gates | timed at every corner | met | met | met | met |
+| static IR drop | at most 3% per rail, fed at the strap ends | 1.81% VDD, 1.86% VSS at 3.53 mW a macro | 1.54%, 1.59% at 3.0 mW | 1.82%, 1.86% | met |
+| DRC | the kit's deck | 0 judged markers on the sign-off draw (55 of 273 windows) | same layout | 0 judged markers | met where judged |
 | routing, grid, LVS, antenna | no marker; the kit has no antenna rules | pass | pass | pass | met |
-| scan | 8 chains, shift at 100 MHz | 8 chains of 1,548 flops, shift simulated through each | same netlist | same | met |
+| scan | 8 chains, shift at 100 MHz | 8 chains of 1,548 flops, shift simulated through each | same netlist | 8 chains of 1,548 flops | met |
 | apply throughput | 64/lanes cycles per 8x8 block | 16 cycles at 4 lanes (32 at 2, 8 at 8 in the lane runs) | 16 | 16 | met |
 | inversion | at most 400 cycles per 8x8 block at four lanes | 326 cycles | 326 | 326 | met |
-| size | about 50,000 cells | 43,303 synthesized, 52,777 placed without fill and taps | same | 42,460, 52,375 | met |
+| size | about 50,000 cells | 42,969 synthesized | same | 43,303 | met |
 | outline and pins | 465 rows by 3,721 sites (25,228 um2), pins of 1.2 | unchanged; `make check-pins` and `make check-views` pass | same | same | met |
 | utilisation | (the floorplan's) | 58.2% final | same | 58.2% | met |
-| SLVT share | at most 35% of cells | 0.0%; RVT 40,434, LVT 12,343 cells | same | 0.0%; RVT 49,348, LVT 3,027 | met |
-| idle power | at most 15% of full load | 1.708 mW, 10.8% of 15.878 mW | 1.457 mW, 10.8% of 13.507 mW | 10.7% | met |
-| quarter-rate power | at most 40% of full load | 5.686 mW, 35.8% | 4.634 mW, 34.3% | 34.1% | met |
-| equivalence, crossings, gate-level simulation, coverage, mutants, faults | pass | pass; 100% lines, 99.5% branches, 30 of 30 mutants of this run's draw, 6 of 6 planted faults caught | pass, the same figures (bench at 1.176 ns) | pass | met |
-| hold buffers | (reported) | 1,360 | same | 1,322 | |
-| timing models (own check) | every arc as routed timing, within 1 ps, each edge of the data | 2.0.1: +0.769 ps at SS, +0.659 ps at TT, +0.482 ps at FF (pass); 2.0's models, judged per edge: +8.779, +6.322 and +2.651 ps (as 2.0's check judged them: +0.766, +1.415 and +0.763 ps) | same models | within 0.8 ps (each port's worse edge only) | met |
+| SLVT share | at most 35% of cells | 0.0%; RVT 39,615, LVT 13,409 cells | same | 0.0% | met |
+| equivalence, crossings, gate-level simulation, coverage, mutants, faults | pass | pass; 100% lines, 99.5% branches, 30 of 30 mutants of this run's draw, 8 of 8 planted faults caught | pass, the same figures (bench at 1.176 ns) | pass | met |
+| hold buffers | (reported) | 2,197 | same | 1,360 | |
+| timing models (own check) | every arc as routed timing, within 1 ps, each edge of the data | SS +1.149 ps (late clock-to-output of `result_data[47]`, falling; also `residual_ready` +1.101 and `pass_out_data[391]` +1.056), TT +0.662 ps, FF +0.575 ps | same models | +0.769 / +0.659 / +0.482 ps | **missed** at SS by 0.149 ps |
 
 The floorplan above is of this layout: the inverse store on the core's south edge in the
 middle, the working queue split into a pair at the south edge and a pair at the north edge of
@@ -68,58 +71,84 @@ inside the die at the north and south edges, all as in 1.2. The drop map at 1 GH
 
 ## What is closed and what is open
 
-Release 2.0.1 is signed off at both grades: both whole sign-off runs ended SIGNOFF PASS, every
-own check passed at both frequencies, and the hand-off package is complete. The hand-off's own
-check of the timing models, which failed in 2.0 on the TT hold arc of `residual_valid`
-(1.415 ps over the routed block against a 1 ps bar), now passes at every corner. The cause was
-the layout tool that writes the models: it times the inputs of a gate that carry one signal as
-switching together and shortens the gate's early delay (6.27 ps on the apply unit's AOI321 into
-`input_active`), where sign-off's timer times them one by one. The models are now
-written the way sign-off times. The check now also judges the rising and the falling edge of
-every port apart: judged so, 2.0's models were off at every corner, by up to 8.8 ps on the
-falling-data hold of `result_ready` at SS, on the safe side, which the old check, taking each
-port's worse edge only, could not see. It is seen to fail on every run, on a copy of the TT
-model with one hold arc moved by 2 ps ([runs/handoff.rst](runs/handoff.rst), Package of release
-2.0.1). The clean run rebuilt 2.0's layout: its DEF, netlist, LEF and SPEF are byte for byte 2.0's, and its GDS differs only in the write dates that each GDS record carries. [signoff/pending](signoff/pending) is empty.
+Release 2.1 meets every power target of the release at 1 GHz but one: the full-load power
+counted in the ratios is 15.310 mW against 15.0. Of it the lanes' registers and logic take
+9.0 mW and the gated clock branches 2.0 mW, and the lanes are busy in every cycle of the
+workload window, so their gates stay open. The tree's changes were the only ones that reach
+full load: the 40 ps skew bound took the branches from 2.256 to 2.002 mW, the 55 ps leaf aim
+costs the flops' clock pins a little, and a tree without BUFx12f was later and larger and
+was not taken. What is left is the lanes' datapath itself (run record, Release 2.1 against
+2.0.1). The hand-off's model check fails at SS: three late clock-to-output arcs of the models
+(`result_data[47]`, `residual_ready`, `pass_out_data[391]`) read 1.056 to 1.149 ps later than
+the routed block, against a bar of 1 ps, on the safe side; TT and FF pass (+0.662 and
++0.575 ps). Its cause is not yet traced; the tree's slower leaves are the change that those
+arcs go through. The `--release` runs of both configurations on 2.1's layout, which the release needs after the clean run, are not yet made.
 
-2.0 closed 1 GHz with RVT and LVT cells and no SLVT: the first trial, with the 1.2
-floorplan and RTL, already passed sign-off's timing at 1 GHz (+39.4 ps), and a trial with
-SLVT allowed gained about 16 ps for 7% SLVT cells, so SLVT was left out; the flow prints the
-cells of each flavour after every stage and stops above 35% SLVT. Two changes followed, each
-from a report:
+The whole block draws 3.818 mW at idle and 22.515 mW at full load at 1 GHz by the hand-off's
+power report, against 15.509 and 31.643 mW in 2.0.1, most of it from the inverse store's macros, which now see a clock
+edge only when they are read or written. The clock tree draws 0.733 mW at idle against
+1.067: the builder's skew bound of 30 ps had left it nothing of the 52 ps that it keeps
+back for legalizing and routing, so it had padded the ungated trunk with delay buffers; with
+40 ps the trunk has 69 buffers against 87 and the tree comes 30 ps earlier. Each design
+change has its case in [doc/design_review.rst](doc/design_review.rst) (Review of the power
+recovery, P1 to P6) with the check that fails if the change is wrong: the store macro
+model's edge check, the lane runs' lane clock check, and a planted fault for each.
 
-* `residual_valid` reached the apply unit's ready flop through eight cells of the input-parse
-  next state (493.5 ps of data path in 1.2). The ready flop's next value is now formed from
-  registered state for both values of the port, which only selects between them; the two arms
-  are kept nets, since synthesis folded them back. The path is now 209 ps from the pin.
-* With both corners loaded the flow took the port delays' reference register from a compromise
-  between the corners, 10 to 12 ps later at FF than sign-off's, so a layout passed hold in the
-  flow and missed by 0.6 ps at sign-off on 11 pass-through inputs. The flow now moves the
-  minimum input delays by that gap before each hold repair.
+Known weaknesses: the register clock's tree comes 23 to 25 ps later than 2.0.1's (122.4 to
+129.5 ps); the hold buffers rose from 1,360 to 2,197, most of them on the pass-through and
+CSR inputs, whose flops now see their clock later at FF; hold at the fast corner stays thin
+on the pass-through inputs. The tree's size moved by a third from netlist to netlist before
+the skew bound was found, so a later netlist change should be judged at the clock-tree stage
+again. The earlier weaknesses stand: the model check does not compare the clocks'
+minimum-period and pulse-width arcs or the clock-tree delay arcs; the kit's DRC deck judges
+a draw of its windows; equivalence is proved on a copy of the netlist in which every QN-only
+flop stores its data as the RTL does; the sign-off mutant check sees only ports and macro
+pins, and line 420 of the apply unit survives at every lane count
+([runs/mutants.rst](runs/mutants.rst)). The testbench is frozen for this release.
 
-The review of the grade ([doc/design_review.rst](doc/design_review.rst), F1 to F9) found the
-port-driven and cross-unit clock-gate enables missing from the specification's list of
-same-cycle enables (they keep about 250 ps from the pin at 1 GHz and close at both grades),
-the port reference above, and stale text; each is fixed in the specification, the integration
-notes or the flow. F10 is the model check's miss above, with its fix.
+## Release 2.1
 
-Known weaknesses: hold at the fast corner is thin (+9.4 ps), on the pass-through inputs; with
-the models, an ideal source and the hand-off constraints it is +0.28 ps at FF, and +15.37 ps with
-the contracted driver (integration notes, Open items). 2.0's notes gave -4.71 ps there, the
-model-writing session's own figure against another reference register; each timer takes the
-register nearest the mean clock arrival by its own timing, and three timings took three
-registers at FF. The model check does not compare the clocks' minimum-period and pulse-width
-arcs or the clock-tree delay arcs. The
-clock insertion delay is about 35 ps longer than 1.2's, so a tile balanced to 1.2 balances
-again. The kit's DRC deck judges a draw of 55 of the 273 windows; thirteen draws on this layout judged 221, and 9 of the 42 windows along the north and south edges were never drawn (south 6, 10, 14, 15, 17, 18, 19 and north 2, 4: over the store and north queue macros and the sparse south end of the east column), as on 1.2's layout.
-Equivalence is proved on a copy of the netlist in which every QN-only flop is turned to store
-its data as the RTL does, and the copy's fidelity rests on the cell functions and that script.
-The sign-off mutant check simulates a flattened netlist and sees only ports and macro pins; at
-seeds 1 to 3 on 1.2 it left 13 survivors, of which the lane runs catch five, and line 420 of
-the apply unit survives at every lane count ([runs/mutants.rst](runs/mutants.rst)); the mutants
-were not drawn again for 2.0 beyond the sign-off run's own draw. The testbench is frozen for
-this release; no new weakness of it showed in this release's runs, and the survivors above
-stand.
+What changed, each from a line of 2.0.1's power breakdown (run record, Where the power went in
+2.0.1):
+
+* each inverse-store macro's clock through its own gate beside it, opened by the registered
+  request that the macro samples, as the working queue's (the store's macros drew 11.28 mW
+  at every load);
+* one lane gate ahead of the lanes' 36 stage, track and partial-sum gates, open while a
+  request is raised or an issue is in flight (those gates were a third of the ungated
+  trunk's pins);
+* staging registers that loaded in every cycle (the register file's write data and cycle
+  count, the store's, the sequencer's and the queue's staged event fields, 67 flops) load
+  through a gate on their event;
+* apply's issue window stands still while no slot holds a block (it drove 0.254 mW of logic
+  at idle);
+* the tree's leaves aim at 55 ps at SS in place of the libraries' 38 ps, and its skew bound
+  is 40 ps in place of 30;
+* the power breakdown by part and unit (`make report-power-breakdown`) and the clock trees'
+  figures by part (`make clock-report`, and at the clock-tree stage);
+* the GDS merge writes every record with the same zero date, so two builds of one layout give
+  equal GDS bytes: the clean run's GDS and an earlier build of the same layout are equal
+  byte for byte.
+
+A work gate ahead of the inverter's gates was tried and taken out again: judged at the
+clock-tree stage it made the tree 26 ps later than 2.0.1's and no smaller.
+
+Power of both grades (hand-off power reports, TT, mW; 2.0.1's figure in brackets):
+
+| figure | idle, 1 GHz | quarter, 1 GHz | full, 1 GHz | idle, 850 MHz | quarter, 850 MHz | full, 850 MHz |
+|---|---|---|---|---|---|---|
+| whole block | 3.818 (15.509) | 8.823 (19.977) | 22.515 (31.643) | 3.406 (13.347) | 7.864 (16.942) | 19.306 (27.068) |
+| macros | 1.031 (11.791) | 2.220 (12.315) | 5.542 (13.884) | 1.031 (10.181) | 2.077 (10.626) | 4.868 (11.961) |
+| clock tree | 0.733 (1.067) | 1.298 (1.656) | 2.819 (3.233) | 0.625 (0.909) | 1.130 (1.379) | 2.399 (2.750) |
+| registers | 0.247 (0.367) | 1.734 (1.933) | 5.877 (5.947) | 0.211 (0.313) | 1.542 (1.563) | 4.999 (5.059) |
+| logic | 0.015 (0.270) | 1.779 (2.059) | 6.484 (6.565) | 0.015 (0.232) | 1.590 (1.661) | 5.516 (5.584) |
+| pass-through | 1.793 (2.014) | 1.793 (2.014) | 1.793 (2.014) | 1.525 (1.713) | 1.525 (1.713) | 1.525 (1.713) |
+| counted in the ratios | 0.994 (1.704) | 4.811 (5.648) | 15.180 (15.745) | 0.850 (1.454) | 4.262 (4.603) | 12.913 (13.394) |
+
+Rebuild commands: 2.1 with `git checkout f3c1072 && make signoff`; 2.0.1 with
+`git checkout d379688 && make signoff`; 2.0 with `git checkout cdd2060 && make signoff`,
+which exits 2 at the model check; 1.2, 1.1 and 1.0 as their sections below say (`1aca527`,
+`1c0852f`, `82b245b`).
 
 ## Release 2.0.1
 
@@ -321,12 +350,14 @@ power-sources`), runs the whole sign-off of each grade (`signoff/bjp_1ghz.toml`,
 figures in `runs/signoff.csv`. Beside it it runs the
 project's own checks (`make checks`): scan shift through every chain, the four-state check
 that no control output is unknown after reset, the idle and quarter-rate power ratios at
-1 GHz and at 850 MHz, the SLVT share with cells and area by threshold voltage, the utilisation, and the views against the die, the supply contract and the 1.1
+1 GHz and at 850 MHz with the breakdown of each run's power by part and unit (`make
+report-power-breakdown`), the SLVT share with cells and area by threshold voltage, the utilisation, and the views against the die, the supply contract and the 1.1
 pin table (`make check-views`). It ends by building the hand-off package (`make handoff`).
 Each step runs even when an earlier one fails, and the target fails if any did. The block is
 one flat level, so flat timing across a hierarchy does not apply. `make timing` and
 `make timing-final` give the worst setup by path class on the placed and on the final
-database. `make pictures` draws the
+database, and `make clock-report` the clock trees of the final database by part (ungated
+trunk, gated branches, pass-through), with their buffers, capacitance, wire and latency. `make pictures` draws the
 floorplan and the drop map of `runs/`, `make report-region-density` the densities of the
 floorplan's regions, and `scripts/drc_windows.py` lists the windows that the deck's draws
 judged.
