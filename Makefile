@@ -220,7 +220,7 @@ check-design-grades:
 signoff: backend
 	$(MAKE) power-sources
 	status=0; $(MAKE) -k -j2 signoff-run checks-all || status=1; \
-	$(MAKE) -j2 handoff || status=1; exit $$status
+	$(MAKE) -j3 handoff || status=1; exit $$status
 
 # The static drop analysis feeds the grid only at the strap ends on the die edges, where
 # the tile's mesh meets ours. The list follows the grid and is committed with it.

@@ -34,7 +34,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF)/,bjp.gds bjp.lef bjp.v scan_chains.txt li
 handoff: $(HANDOFF)/manifest.txt $(if $(filter pair,$(HANDOFF_MODELS)),$(HANDOFF_WORK)/port_hold.txt)
 
 # kept when make builds them on the way
-.SECONDARY: $(foreach corner,$(CORNERS),$(HANDOFF_VIEWS)/bjp_$(corner).lib $(HANDOFF_WORK)/arcs_$(corner)/ports.tsv)
+.SECONDARY: $(foreach corner,$(CORNERS),$(HANDOFF_VIEWS)/bjp_$(corner).lib $(HANDOFF_WORK)/arcs_$(corner)/ports.tsv $(HANDOFF_WORK)/output_arcs_$(corner).tsv)
 
 # The manifest is made again on every run, so that it names the commit of the tree, and
 # rewritten only when that changes its content.
@@ -131,11 +131,25 @@ $(HANDOFF_WORK)/arcs_%/model_derated.tsv: $(HANDOFF_WORK)/arcs_%/ports.tsv $(HAN
 
 ifeq ($(HANDOFF_MODELS),pair)
 
-# Late and early timing models of each corner, for read_liberty -max and -min: the back
-# end's model with the block's derates on its delay arcs
-$(HANDOFF)/bjp_%_late.lib $(HANDOFF)/bjp_%_early.lib: $(HANDOFF_VIEWS)/bjp_%.lib constraints/bjp_common.sdc scripts/handoff_models.py
+# The clock-to-output arcs of each corner's pair, timed flat at every point of their tables:
+# the clock ports' transitions (ps) by the external load on the outputs (fF). The contracted
+# load of 4 fF falls between two points, so the Liberty check below reads an interpolation.
+OUTPUT_ARC_SLEWS = 0 40 80 160 320
+OUTPUT_ARC_LOADS = 0 1.5 3 5 8 12 23
+
+$(HANDOFF_WORK)/output_arcs_%.tsv: $(HANDOFF)/bjp.v $(HANDOFF)/bjp_%.spef $(HANDOFF)/bjp_func_$(HANDOFF_MODEL_GRADE)_%.sdc scripts/handoff_output_arcs.tcl
 	@mkdir -p $(@D)
-	python3 scripts/handoff_models.py $< --sdc constraints/bjp_common.sdc \
+	LIBERTY_FILES="$(call corner_liberty,$*)" NETLIST=$(HANDOFF)/bjp.v SPEF=$(HANDOFF)/bjp_$*.spef \
+	    SDC_FILE=$(HANDOFF)/bjp_func_$(HANDOFF_MODEL_GRADE)_$*.sdc SLEWS="$(OUTPUT_ARC_SLEWS)" LOADS="$(OUTPUT_ARC_LOADS)" \
+	    OUT=$@.new $(call run_timer,scripts/handoff_output_arcs.tcl,$(HANDOFF_WORK)/output_arcs_$*.log)
+	mv $@.new $@
+
+# Late and early timing models of each corner, for read_liberty -max and -min: the back
+# end's model with the timed clock-to-output arcs in place of its own, and the block's
+# derates on its other delay arcs
+$(HANDOFF)/bjp_%_late.lib $(HANDOFF)/bjp_%_early.lib: $(HANDOFF_VIEWS)/bjp_%.lib $(HANDOFF_WORK)/output_arcs_%.tsv constraints/bjp_common.sdc scripts/handoff_models.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_models.py $< --sdc constraints/bjp_common.sdc --output-arcs $(HANDOFF_WORK)/output_arcs_$*.tsv \
 	    --late $(HANDOFF)/bjp_$*_late.lib --early $(HANDOFF)/bjp_$*_early.lib
 
 # The pair of each corner as the tile reads it, -max and -min with no derate, against the
