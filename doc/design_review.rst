@@ -561,7 +561,7 @@ Review of the power recovery
 Release 2.1 takes power out of 2.0.1's block on the same die and pins. Its design
 changes were reviewed against the power breakdown of 2.0.1 (record
 ``runs/power_recovery.rst``), one case for each change, with the check that must
-fail if the change is wrong.
+fail if the change is wrong. P7 was found later, in the hand-off of the 2.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -630,6 +630,21 @@ fail if the change is wrong.
        earlier.
      - sign-off's clocks check (registers on port paths against the mean), setup
        and hold at every corner
+   * - P7
+     - Found after the review, by the hand-off's own model check in the clean run of
+       ``f3c1072`` (not by a reviewer): three late clock-to-output arcs of the SS
+       models read 1.056 to 1.149 ps later than the routed block, over the 1 ps bar,
+       so the package went out without its check report and manifest. The model
+       writer's late table of ``result_data[47]``, falling, stood 1.2 ps above the
+       flat timing at each load that it holds, an offset rather than an
+       interpolation error. Record ``runs/handoff.rst``, Package of release 2.1.
+     - medium
+     - The clock-to-output arcs of each corner's pair are timed flat by the sign-off
+       timer at every point of their tables, five clock transitions by seven loads,
+       and written in place of the writer's; the contracted 4 fF lies between two
+       points. The layout is unchanged.
+     - hand-off ``liberty_check`` with its probe; the models script stops on a
+       missing table point or output
 
 Shown on the layout
 ===================

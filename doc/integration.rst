@@ -47,7 +47,8 @@ flow, the sign-off run and our own checks. The corners are SS, TT and FF.
        corner (see Timing models), each pair made from a model written in a session
        with only its corner's libraries and without the port driving cell, so that the
        tile's own drivers count once, and with the inputs of a gate that carry one
-       signal timed one by one, as sign-off's timer times them
+       signal timed one by one, as sign-off's timer times them; the clock-to-output
+       arcs are timed flat by sign-off's timer at every point of their tables
    * - ``bjp_SS.spef``, ``bjp_TT.spef``, ``bjp_FF.spef``
      - parasitics of the routed database (the kit has one set of RC rules, so the
        three differ only in their names)
@@ -386,18 +387,30 @@ early and late, on the block instance, which overrides the global value::
     set_timing_derate -early 1.0 -cell_delay [get_cells u_bjp]
     set_timing_derate -late 1.0 -cell_delay [get_cells u_bjp]
 
+The clock-to-output arcs of release 2.1's pair are timed flat on the routed block by
+sign-off's timer, with the block's derates, at each point of their tables: the clock
+pin's transition at 0, 40, 80, 160 and 320 ps by an external load of 0, 1.5, 3, 5, 8,
+12 and 23 fF on the output (the load axis adds the pin's own capacitance, as the timer
+does). The late model holds the latest arrivals and the early model the earliest. A
+tile that drives our clock slower than 320 ps or loads an output with more than 23 fF
+reads an extrapolation. The model writer's own tables, which 2.0.1's pair holds, stood
+up to 1.15 ps later than the routed block at SS on the 2.1 layout (run record
+``runs/handoff.rst``, Package of release 2.1).
+
 Read this way, the pair of release 2.0.1 agrees with the routed block's own timing
 within 1 ps on every setup, hold and clock-to-output arc at every corner, for a rising
 and for a falling edge of the data alike: the largest difference is +0.769 ps at SS
 (the late clock-to-output of ``residual_ready``, falling), +0.659 ps at TT and
-+0.482 ps at FF, and the hold arcs agree within 0.34 ps. Release 2.0's pair asked up
++0.482 ps at FF, and the hold arcs agree within 0.34 ps. 2.1's pair agrees within
+0.24 ps: its largest differences are setup and hold arcs (+0.227 ps at SS, +0.240 ps
+at TT, +0.130 ps at FF), and its clock-to-output arcs agree within 0.07 ps. Release 2.0's pair asked up
 to 8.8 ps more hold than the routed block needs (``result_ready``, falling data, at SS;
 6.3 ps at TT, and 2.7 ps at ``residual_valid`` at FF), because the tool that wrote it
 timed two inputs of one gate that carry one signal as switching together; 2.0.1's
 models are written without that. Only the clock-to-output arcs
-differ between the two models, by the early and late derates, and the setup and hold
-arcs are the same in both, because they were taken from the derated paths inside the
-block.
+differ between the two models, the latest against the earliest arrivals, and the setup
+and hold arcs are the same in both, because they were taken from the derated paths
+inside the block.
 
 
 Test
@@ -553,9 +566,12 @@ constraints and power reports are new, because the RTL and the clock tree change
   (335.8 to 371.1 ps), while the register clock's tree comes later, 122.4 to 129.5 ps
   (99.2 to 104.7 ps). A tile that balanced its tree to 2.0.1's balances again to the
   table in Clocks, resets and timing budgets.
-* Timing models. The six models are written from the new layout in the same way as
-  2.0.1's, and the package's own check compares them with the routed block at each
-  corner and edge.
+* Timing models. The six models are written from the new layout as 2.0.1's were, but
+  their clock-to-output arcs are timed flat by sign-off's timer at every table point
+  (Timing models above), in place of the model writer's tables, which stood up to
+  1.15 ps late at SS. The package's own check compares them with the routed block at
+  each corner and edge: within 0.24 ps, and within 0.07 ps on the clock-to-output
+  arcs. Each output now has one clock-to-output timing group in each model.
 * The IR-drop contract is unchanged: the drop analysis still takes each SRAM at
   3.53 mW at 1 GHz (3 mW at 850 MHz), more than the gated macros draw.
 

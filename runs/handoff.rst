@@ -492,3 +492,90 @@ sign-off runs:
 
 ``.ci/run`` on a clean clone of ``a8dc597`` with an empty home folder: exit 0 in 22
 minutes.
+
+Package of release 2.1
+----------------------
+
+The clean ``make signoff`` of ``f3c1072`` (133 minutes) wrote every file of the package
+but ``liberty_check.txt`` and the manifest: the model check failed at SS, where three
+late clock-to-output arcs of the models read later than the routed block, over the bar
+of 1 ps::
+
+    SS  +1.149 ps  clock-to-output late, result_data[47] falling     (model 570.412, flat 569.263)
+        +1.101 ps  clock-to-output late, residual_ready rising
+        +1.056 ps  clock-to-output late, pass_out_data[391] falling
+    TT  +0.662 ps  clock-to-output late, residual_ready rising
+    FF  +0.575 ps  clock-to-output late, residual_ready rising
+
+Every setup and hold arc agreed within 0.24 ps, and every early clock-to-output arc
+within 0.38 ps.
+
+Cause
+~~~~~
+
+``result_data[47]`` at SS, falling data, timed flat on the package's netlist and SPEF
+with the check's flat constraints, one session for each external load on the port
+(``sta``), against the late model's table at the same total net capacitance (the load
+plus the pin's 0.154 fF of wire, as the timer counts it)::
+
+    total capacitance (fF)    0.154      2.880      5.760     11.520
+    flat (ps)               534.644    559.406    581.678    625.762
+    late model (ps)         535.857    560.627       -      626.990
+    difference (ps)          +1.213     +1.222       -       +1.228
+
+The table has five loads (0.154, 0.72, 2.88, 11.52 and 23.04 fF), and it is offset by
+1.2 ps at each point that was timed: the difference is not one of interpolation. The layout tool's own timing of that path in a session like the view
+session's read 569.471 ps, 0.21 ps above the sign-off timer's 569.263, and a view written
+without the derates in its constraints gave the same table for this arc, so the writer
+takes the arcs without derates and the rest of the offset comes from how it builds the
+load axis from the output's driver. It is not a plain double count of the pin's wire:
+``pass_out_data[391]`` has 1.62 fF of wire and was 1.06 ps over. The early tables of the
+same arc were 0.16 to 0.21 ps over. The arcs go through the output flops' clock, and the
+2.1 tree's slower leaves are the change that brought these three past 1 ps (2.0.1's
+largest was +0.769 ps).
+
+Fix
+~~~
+
+The clock-to-output arcs of each corner's pair are timed flat instead, by the timer that
+the tile reads the models with (``scripts/handoff_output_arcs.tcl``): the package's
+netlist and the corner's SPEF, the hand-off's functional constraints of the 1 GHz grade
+with their derates and without the input driving cells, as when the models are written,
+each external load on every output at once (0, 1.5, 3, 5, 8, 12 and 23 fF) and each
+transition on the clock ports (0, 40, 80, 160 and 320 ps). For each output and the clock
+that launches its paths it takes the latest and earliest arrival for a rising and a
+falling edge of the data, and the port's transitions. ``scripts/handoff_models.py``
+writes these tables in place of the writer's clock-to-output groups, the latest
+arrivals into the late model and the earliest into the early one, with the load axis
+counting the pin's capacitance; the clock-tree delay arcs are still scaled by the
+derates, and the setup and hold arcs stay as written. The contracted load of 4 fF lies
+between two points, so the model check reads an interpolation.
+
+A load that is set after the SPEF is read does not reach the driver's reduced load model
+in this timer: in one session with the SPEF read once, ``result_data[47]`` read
+569.263 ps at every load from 0.154 to 4 fF. Read again after each load, it read
+560.605, 626.940 and 534.644 ps at 2.88, 11.52 and 0 fF, equal to fresh sessions; the
+script reads the SPEF again after each load. The models script stopped on a table with
+one point taken out (``result_data[47] from core_clk, max fall: 3 points, not 2 x 2``)
+and on timing with one output's rows taken out (``output residual_ready: the model has
+arcs from ['core_clk'], the timing from no clock``).
+
+The package of ``f3c1072``'s layout was built again with the fix from a copy of that
+run's package, its views unchanged (the output timing about 6.5 minutes a corner, three
+at once, and 9 minutes in all to the check). Largest difference per corner::
+
+    corner  before                                                after
+    SS      +1.149 ps  clock-to-output late, result_data[47]     +0.227 ps  setup, pass_in_data[78] rising
+    TT      +0.662 ps  clock-to-output late, residual_ready      +0.240 ps  hold, scan_in[6] falling
+    FF      +0.575 ps  clock-to-output late, residual_ready      +0.130 ps  hold, pass_in_data[119] falling
+
+The clock-to-output arcs now agree within 0.07 ps (SS late -0.067 ps at
+``pass_out_data[447]``, rising; TT -0.056 ps; FF -0.026 ps), and the setup and hold
+arcs are unchanged. The probe still fails the check (+2.071 ps on the hold of
+``residual_valid``, rising), and the report ends ``PASS: every arc of the model as
+written within 1 ps of the flat timing``.
+
+Limits of the fix: the tables end at 320 ps of clock transition and 23 fF of load, so a
+tile beyond either reads an extrapolation; each output has one timing group in each model
+where the writer gave two; and the transitions are the port's worst of all paths at each
+point.
