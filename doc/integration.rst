@@ -12,10 +12,10 @@ routed DEF, and the abstract LEF carries the same pin shapes.
 Hand-off views
 ==============
 
-The current release is 2.0.1: the layout of 2.0, closed at 1 GHz and signed off at both
-1 GHz and 850 MHz, so the tile takes the same views in either part, with timing models
-written again and the package complete with its model check and manifest (see Moving
-from 2.0 to 2.0.1). The die, the core inset, the ports, the signal pins and the supply
+The current release is 2.1: 2.0.1's block with its power recovered on the same die, rows
+and pins (see Moving from 2.0.1 to 2.1), closed at 1 GHz and signed off at both 1 GHz and
+850 MHz, so the tile takes the same views in either part, and the package is complete
+with its model check and manifest. The die, the core inset, the ports, the signal pins and the supply
 contract are those of 1.2 (see Moving from 1.2 to 2.0), and the flow writes every view
 of the package itself.
 

@@ -579,3 +579,39 @@ Limits of the fix: the tables end at 320 ps of clock transition and 23 fF of loa
 tile beyond either reads an extrapolation; each output has one timing group in each model
 where the writer gave two; and the transitions are the port's worst of all paths at each
 point.
+
+Clean ``make signoff`` of ``3ca6f57``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff`` on a clean checkout of ``3ca6f57`` with an empty ``build/`` and the
+locked limits beside it took 161 minutes (CI ran beside it for 22 of them) and ended with
+exit 0. Both sign-off runs ended ``SIGNOFF PASS`` with 29 checks each, lock included,
+every own check passed at both grades, and the package was written whole (28 files,
+manifest included). The final DEF, netlist and GDS are byte for byte those of the clean
+run of ``f3c1072`` (``bdbf5608…``, ``903177f6…``, ``4e793440…``), and ``runs/signoff.csv``
+as the run recorded it is unchanged. The six models, ``liberty_check.txt`` and the LEF,
+SPEF and power reports are byte for byte those of the scratch build above, so the check's
+figures are those given there; ``build/handoff_work/port_hold.txt`` gives 3.490 ps flat
+and 3.416 ps from the models at FF with an ideal source (``pass_in_data[360]``), and
+15.975 and 16.307 ps with the contracted driver. Manifest excerpt::
+
+    # commit 3ca6f577bec8ddaeb589d5bd117a0e8d079ded07 (2026-12-25 10:27:47 +0000 ...)
+    # the working tree was that commit, unchanged
+    4e793440589ffc440036cdd68ac8e05422685f7a05ad0affcd3ee99153988d00  bjp.gds
+    491f7bf3f11e8e3b08b40d7256ea4b78852fa74fa10c0551b94fd94b6d62b42d  bjp.lef
+    903177f6bb335cba705deb0ce1424629114ffa8321f7dd2180b501456cce1a9c  bjp.v
+    dcb808b2bd75ee1b27383dc740d3baa69ed0e721e2b525838d7daebc6e047844  bjp_SS_late.lib
+    2a9fffb43fa329196b642fbf6fc56d0902daeb357826b2f04a3a8fab38096e13  liberty_check.txt
+
+The release runs of both configurations were made on this run's layout, in the same
+checkout with the locked limits beside it, one after the other and after the clean run:
+
+* ``signoff run signoff/bjp_1ghz.toml --release``: ``SIGNOFF PASS bjp_1ghz: 30 passed;
+  not applicable: frozen, antenna, rebuilt, levels``, lock passed (3 of 3), record 28 of
+  28 against the clean run's figures, 51 minutes;
+* ``signoff run signoff/bjp.toml --release``: ``SIGNOFF PASS bjp: 30 passed; not
+  applicable: frozen, antenna, rebuilt, levels``, lock passed (3 of 3), record 28 of 28,
+  37 minutes.
+
+``.ci/run`` on a clean clone of ``6f0470d`` with an empty home folder, beside the clean
+run: exit 0 in 22 minutes.

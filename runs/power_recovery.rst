@@ -403,9 +403,12 @@ It ended with exit 2 at the hand-off's model check::
     FAIL: differences beyond 1 ps at 1 of 3 corners, 0 arcs on one side only
 
 The three arcs are late clock-to-output at SS, and the models read them later than the
-routed block, the safe side. 2.0.1's largest at SS was +0.769 ps. The cause was not traced
-in this run; the tree's slower leaves, 55 ps at SS in place of 38, are the change that
-those arcs go through. The hand-off's power reports read slightly less than the breakdown
+routed block, the safe side. 2.0.1's largest at SS was +0.769 ps. The cause, traced after
+this run, lies in the model writer's tables, which stood 1.2 ps above the flat timing at
+each of their points on ``result_data[47]``; the tree's slower leaves, 55 ps at SS in place
+of 38, brought these three arcs past 1 ps. The clock-to-output arcs are now timed flat at
+every table point, and the clean run of ``3ca6f57`` ended with exit 0 on the same layout
+(run record ``runs/handoff.rst``, Package of release 2.1). The hand-off's power reports read slightly less than the breakdown
 (3.818 against 3.858 mW whole at idle at 1 GHz, 0.733 against 0.723 mW for the clock tree),
 because they time the slews with the hand-off's own constraints; the targets are judged on
 the hand-off's reports, and the counted figures on ``make check-power``.

@@ -334,3 +334,30 @@ the utilisation counts cells, taps and macros over the core.
      - 431 tracks
      - 0 judged markers
      - byte-equal to an earlier build of the same commit, GDS included; SIGNOFF PASS for bjp_1ghz (29, lock included) and bjp (29); own checks pass at both grades; power at 1 GHz counted 0.994 / 4.842 / 15.310 mW, clock tree 0.733 mW at idle (hand-off report); model check FAIL at SS (+1.149 ps, late clock-to-output of ``result_data[47]``), TT +0.662, FF +0.575 ps, so no ``liberty_check.txt`` or manifest; 133 minutes, exit 2
+   * - clean ``make signoff`` of 2.1 with the timed clock-to-output arcs (``handoff.rst``)
+     - ``3ca6f57``
+     - GDS, views, whole sign-off run of each grade, own checks at both grades, hand-off package
+     - +45.8 ps at 1 GHz, +157.1 ps at 850 MHz
+     - 0
+     - +10.4 ps
+     - 431 tracks
+     - 0 judged markers
+     - byte-equal to the clean run of ``f3c1072``, GDS included, and the same recorded figures; SIGNOFF PASS for bjp_1ghz (29, lock included) and bjp (29); own checks pass at both grades; model check PASS (SS +0.227, TT +0.240, FF +0.130 ps; clock-to-output within 0.07 ps), package whole with its manifest; 161 minutes, exit 0
+   * - release run of 2.1 at 1 GHz (``handoff.rst``)
+     - ``3ca6f57``
+     - ``signoff run signoff/bjp_1ghz.toml --release``
+     - +45.8 ps
+     - 0
+     - +10.4 ps
+     - 431 tracks
+     - 0 judged markers
+     - SIGNOFF PASS with the release bars, 30 checks, lock included, record 28 of 28; 51 minutes
+   * - release run of 2.1 at 850 MHz (``handoff.rst``)
+     - ``3ca6f57``
+     - ``signoff run signoff/bjp.toml --release``
+     - +157.1 ps
+     - 0
+     - +10.4 ps
+     - 431 tracks
+     - 0 judged markers
+     - SIGNOFF PASS with the release bars, 30 checks, lock included, record 28 of 28; 37 minutes

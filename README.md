@@ -22,12 +22,17 @@ Every SRAM macro's clock is now gated, the lanes' gates hang below one lane gate
 registers and apply's issue window no longer toggle in idle cycles, and the clock tree is
 rebuilt at its causes (Release 2.1 below, run record
 [runs/power_recovery.rst](runs/power_recovery.rst)). All figures come from one `make signoff`
-on a clean checkout of commit `f3c1072`: the flow to GDS and the hand-off views, the whole
+on a clean checkout of commit `3ca6f57`: the flow to GDS and the hand-off views, the whole
 sign-off run of each grade on the same layout (`signoff/bjp_1ghz.toml` and
 `signoff/bjp.toml`), the project's own checks at both frequencies on the same final netlist
-and the hand-off package with the constraints and power of both grades (133 minutes, exit 2). Both sign-off runs ended **SIGNOFF PASS** with 29 checks each, lock included, and every own check passed at both grades, but the hand-off's own model check failed at SS by 0.149 ps, so the package lacks `liberty_check.txt` and its manifest.
-The `--release` runs of both configurations on this layout are not yet made, so 2.1 is signed
-off by the clean run but not released. Records: [runs/power_recovery.rst](runs/power_recovery.rst),
+and the hand-off package with the constraints and power of both grades (161 minutes, exit 0).
+Both sign-off runs ended **SIGNOFF PASS** with 29 checks each, lock included, every own check
+passed at both grades, and the package is complete with its model check and manifest. The
+layout is byte for byte that of the first clean run of 2.1 (`f3c1072`), whose model check had
+failed at SS. On this layout `signoff run signoff/bjp_1ghz.toml --release` ended **SIGNOFF
+PASS** with the release bars (30 checks, lock included, record 28 of 28 against the clean run's
+figures, 51 minutes), and so did `signoff run signoff/bjp.toml --release` (30 checks, record 28
+of 28, 37 minutes): release 2.1 is made. Records: [runs/power_recovery.rst](runs/power_recovery.rst),
 [runs/runs.rst](runs/runs.rst), figures in [runs/signoff.csv](runs/signoff.csv). The SRAM
 macros have only typical timing and power views, so every figure that touches them is an
 estimate. Release 2.0.1 (commit `d379688`) stands beside each figure.
@@ -60,7 +65,7 @@ estimate. Release 2.0.1 (commit `d379688`) stands beside each figure.
 | SLVT share | at most 35% of cells | 0.0%; RVT 39,615, LVT 13,409 cells | same | 0.0% | met |
 | equivalence, crossings, gate-level simulation, coverage, mutants, faults | pass | pass; 100% lines, 99.5% branches, 30 of 30 mutants of this run's draw, 8 of 8 planted faults caught | pass, the same figures (bench at 1.176 ns) | pass | met |
 | hold buffers | (reported) | 2,197 | same | 1,360 | |
-| timing models (own check) | every arc as routed timing, within 1 ps, each edge of the data | SS +1.149 ps (late clock-to-output of `result_data[47]`, falling; also `residual_ready` +1.101 and `pass_out_data[391]` +1.056), TT +0.662 ps, FF +0.575 ps | same models | +0.769 / +0.659 / +0.482 ps | **missed** at SS by 0.149 ps |
+| timing models (own check) | every arc as routed timing, within 1 ps, each edge of the data | SS +0.227 ps (setup of `pass_in_data[78]`, rising), TT +0.240 ps, FF +0.130 ps; clock-to-output arcs within 0.07 ps | same models | +0.769 / +0.659 / +0.482 ps | met |
 
 The floorplan above is of this layout: the inverse store on the core's south edge in the
 middle, the working queue split into a pair at the south edge and a pair at the north edge of
@@ -78,11 +83,12 @@ workload window, so their gates stay open. The tree's changes were the only ones
 full load: the 40 ps skew bound took the branches from 2.256 to 2.002 mW, the 55 ps leaf aim
 costs the flops' clock pins a little, and a tree without BUFx12f was later and larger and
 was not taken. What is left is the lanes' datapath itself (run record, Release 2.1 against
-2.0.1). The hand-off's model check fails at SS: three late clock-to-output arcs of the models
-(`result_data[47]`, `residual_ready`, `pass_out_data[391]`) read 1.056 to 1.149 ps later than
-the routed block, against a bar of 1 ps, on the safe side; TT and FF pass (+0.662 and
-+0.575 ps). Its cause is not yet traced; the tree's slower leaves are the change that those
-arcs go through. The `--release` runs of both configurations on 2.1's layout, which the release needs after the clean run, are not yet made.
+2.0.1). The hand-off's model check failed at SS in the first clean run of 2.1: three late
+clock-to-output arcs of the models read 1.056 to 1.149 ps later than the routed block. The
+model writer's table of `result_data[47]` stood 1.2 ps above the routed block's timing at each
+of its points, so the clock-to-output arcs of every model are now timed flat by the sign-off
+timer at every point of their tables, and the check passes at every corner within 0.24 ps
+(design review P7, run record [runs/handoff.rst](runs/handoff.rst), Package of release 2.1).
 
 The whole block draws 3.818 mW at idle and 22.515 mW at full load at 1 GHz by the hand-off's
 power report, against 15.509 and 31.643 mW in 2.0.1, most of it from the inverse store's macros, which now see a clock
@@ -91,7 +97,7 @@ edge only when they are read or written. The clock tree draws 0.733 mW at idle a
 back for legalizing and routing, so it had padded the ungated trunk with delay buffers; with
 40 ps the trunk has 69 buffers against 87 and the tree comes 30 ps earlier. Each design
 change has its case in [doc/design_review.rst](doc/design_review.rst) (Review of the power
-recovery, P1 to P6) with the check that fails if the change is wrong: the store macro
+recovery, P1 to P7) with the check that fails if the change is wrong: the store macro
 model's edge check, the lane runs' lane clock check, and a planted fault for each.
 
 Known weaknesses: the register clock's tree comes 23 to 25 ps later than 2.0.1's (122.4 to
@@ -99,7 +105,9 @@ Known weaknesses: the register clock's tree comes 23 to 25 ps later than 2.0.1's
 CSR inputs, whose flops now see their clock later at FF; hold at the fast corner stays thin
 on the pass-through inputs. The tree's size moved by a third from netlist to netlist before
 the skew bound was found, so a later netlist change should be judged at the clock-tree stage
-again. The earlier weaknesses stand: the model check does not compare the clocks'
+again. The models' clock-to-output tables end at 320 ps of clock transition and 23 fF of load,
+so a tile beyond either reads an extrapolation, and the model check compares every arc at the
+contracted 4 fF alone. The earlier weaknesses stand: the model check does not compare the clocks'
 minimum-period and pulse-width arcs or the clock-tree delay arcs; the kit's DRC deck judges
 a draw of its windows; equivalence is proved on a copy of the netlist in which every QN-only
 flop stores its data as the RTL does; the sign-off mutant check sees only ports and macro
@@ -128,7 +136,10 @@ What changed, each from a line of 2.0.1's power breakdown (run record, Where the
   figures by part (`make clock-report`, and at the clock-tree stage);
 * the GDS merge writes every record with the same zero date, so two builds of one layout give
   equal GDS bytes: the clean run's GDS and an earlier build of the same layout are equal
-  byte for byte.
+  byte for byte;
+* the timing models' clock-to-output arcs are timed flat by the sign-off timer at every point
+  of their tables, five clock transitions by seven loads (`scripts/handoff_output_arcs.tcl`),
+  in place of the model writer's, which stood up to 1.15 ps late at SS.
 
 A work gate ahead of the inverter's gates was tried and taken out again: judged at the
 clock-tree stage it made the tree 26 ps later than 2.0.1's and no smaller.
@@ -145,7 +156,7 @@ Power of both grades (hand-off power reports, TT, mW; 2.0.1's figure in brackets
 | pass-through | 1.793 (2.014) | 1.793 (2.014) | 1.793 (2.014) | 1.525 (1.713) | 1.525 (1.713) | 1.525 (1.713) |
 | counted in the ratios | 0.994 (1.704) | 4.811 (5.648) | 15.180 (15.745) | 0.850 (1.454) | 4.262 (4.603) | 12.913 (13.394) |
 
-Rebuild commands: 2.1 with `git checkout f3c1072 && make signoff`; 2.0.1 with
+Rebuild commands: 2.1 with `git checkout 3ca6f57 && make signoff`; 2.0.1 with
 `git checkout d379688 && make signoff`; 2.0 with `git checkout cdd2060 && make signoff`,
 which exits 2 at the model check; 1.2, 1.1 and 1.0 as their sections below say (`1aca527`,
 `1c0852f`, `82b245b`).
