@@ -137,10 +137,11 @@ Streams
 
 A beat is transferred at a rising ``core_clk`` edge at which valid and ready are
 both high. The sender of a beat keeps valid and the data stable until the beat is
-taken. The ready outputs are registered, so they never depend on valid in the
-same cycle, and they may fall in any cycle without a transfer. Once
-``result_valid`` is high it stays high with ``result_data`` unchanged until the
-beat is taken, unless a core reset closes the port.
+taken or ``core_rst_n`` falls. A CSR or residual beat that has not been taken by
+then may be withdrawn. The ready outputs are registered, so they never depend on
+valid in the same cycle, and each is low only for the reasons that its stream's
+section gives. Once ``result_valid`` is high it stays high with ``result_data``
+unchanged until the beat is taken, unless a core reset closes the port.
 
 CSR stream
 ----------
@@ -195,9 +196,10 @@ The port takes beats into a short input pipeline (a skid buffer and the decode
 and write stages, four beats at most) ahead of the point where a beat waits, so
 ``csr_ready`` falls only once that pipeline is full behind the waiting beat. For
 example, with eight blocks in the queue the ``block_start`` beat of the next block
-and up to three beats after it are taken at the port, and the rest wait.
+and the three beats after it, when they are offered, are taken at the port, and
+the rest wait.
 
-``csr_ready`` can be low for these reasons:
+``csr_ready`` is low only for these reasons:
 
 * a ``block_start`` beat waits while the queue holds eight blocks,
 * a row write waits while the inverter writes the queue,
@@ -257,13 +259,14 @@ The register port uses a four-phase handshake on ``reg_clk``:
 The request level crosses into ``core_clk`` through two flops, and the access
 runs in the core cycle after its rising edge has been seen. The acknowledge level
 returns through two ``reg_clk`` flops, and ``reg_ack`` and ``reg_rdata`` are then
-registered together. With both clocks running and neither side in reset,
-``reg_ack`` rises at most 8 ``reg_clk`` cycles after ``reg_req`` rises and falls
-at most 8 ``reg_clk`` cycles after ``reg_req`` falls. ``reg_rdata`` is defined
-only while ``reg_ack`` is high.
+registered together. With both clocks at their rated periods and neither side in
+reset, ``reg_ack`` rises at most 8 ``reg_clk`` cycles after ``reg_req`` rises and
+falls at most 8 ``reg_clk`` cycles after ``reg_req`` falls. ``reg_rdata`` is
+defined only while ``reg_ack`` is high.
 
 An access executes once. A read returns the register values as they were at the
-start of the core cycle in which it runs. Reads of an address that is not in the
+start of the core cycle in which it runs. A write takes effect at the end of the
+core cycle after the one in which it runs. Reads of an address that is not in the
 register map, including addresses that are not a multiple of 4, return 0. Writes
 to such addresses and to read-only registers are acknowledged and ignored.
 
@@ -285,7 +288,8 @@ until ``reg_rst_n`` has risen. An abandoned write has either taken effect or not
 depending on whether the core had run it before its half of the port entered
 reset. Either outcome is allowed, and software that needs to know reads the
 register back. A request raised in the first ``reg_clk`` cycle after
-``reg_rst_n`` rises is executed once and acknowledged.
+``reg_rst_n`` rises is executed once and acknowledged. The port first samples
+``reg_req`` at the fourth or fifth ``reg_clk`` edge after ``reg_rst_n`` rises.
 
 A register-port reset leaves the registers, the streams and the systems
 untouched.
@@ -407,7 +411,7 @@ STATUS
    * - 3
      - overflow
      - 0
-     - Sticky. Set when a block is discarded because its system has more than 32 blocks.
+     - Sticky. Set once for each block discarded because its system has more than 32 blocks, when its ``block_start`` beat leaves the port's input pipeline.
    * - 4
      - active_pair
      - 1
@@ -423,7 +427,7 @@ STATUS
    * - 27:24
      - queue_level
      - 0
-     - Blocks held in the working queue, 0 to 8, counting end markers and the block being inverted.
+     - Blocks held in the working queue, 0 to 8, counting end markers and the block being inverted. A block counts from the commit of its last row until the inverter frees its slot.
 
 Bits 7:5, 15:14, 23:22 and 31:28 are reserved.
 
@@ -439,8 +443,10 @@ ITERATIONS
 ----------
 
 ITERATIONS counts the iterations completed on the active system. It increments
-when the last result beat of an iteration is taken, wraps from 2^32 - 1 to 0 and
-clears at the switch.
+at the second ``core_clk`` edge after the edge at which the last result beat of an
+iteration is taken, wraps from 2^32 - 1 to 0 and clears at the switch. A switch
+that was waiting for that iteration takes effect at the same edge and clears it
+first, so that iteration is not counted.
 
 INVERT_CYCLES
 -------------
@@ -539,9 +545,9 @@ never changes a value, only the timing.
    * - a read in the cycle of the switch or of any other register update
      - The read returns the values before the update, for example ``switch_pending`` still 1 and the old ``active_pair``.
    * - the last result of an iteration and the switch
-     - They never fall in one cycle, because the boundary needs all results taken. ``ITERATIONS`` counts that iteration and then clears.
+     - They never fall in one cycle, because the boundary needs all results taken. A switch that was waiting for the iteration clears ``ITERATIONS`` at the second edge after the last result is taken, before it counts that iteration.
    * - ``block_start`` beat with eight blocks in the queue
-     - Taken into the port's input pipeline, where it waits until the inverter frees the head slot. Up to three later beats are taken behind it before ``csr_ready`` falls. When the setup is complete and the queue is full of the next system's blocks, the stream waits until after the switch.
+     - Taken into the port's input pipeline, where it waits until the inverter frees the head slot. Three later beats, when offered, are taken behind it before ``csr_ready`` falls. When the setup is complete and the queue is full of the next system's blocks, the stream waits until after the switch.
    * - residual beats before any system is active
      - Not accepted (``residual_ready`` low) until the first switch. The first accepted beat is beat 0 of block 0 of the first iteration.
    * - two entries of one CSR beat with the same local column

@@ -173,10 +173,10 @@ the oldest committed slot (the head) and frees it when it is done.
 
 A system holds at most 32 blocks. Blocks 32 and up of one system (counting from 0)
 are discarded. Their beats are accepted and dropped, they take no slot, and each
-one sets the sticky ``STATUS.overflow`` flag. If a discarded block carries
-``system_end``, the extractor commits an end marker in a slot instead (metadata
-only, no rows written) so that the inverter still sees the end of the system,
-whose block count is then 32.
+such block sets the sticky ``STATUS.overflow`` flag once. If a discarded block
+carries ``system_end``, the extractor commits an end marker in a slot instead
+(metadata only, no rows written) so that the inverter still sees the end of the
+system, whose block count is then 32.
 
 The extractor and the inverter share the queue's write port, and the inverter has
 priority. The extractor holds its beat while the inverter writes, so
@@ -264,8 +264,8 @@ The cost falls on apply while both have work. An 8x8 block needs 64/4 = 16 issue
 cycles at four lanes, and apply keeps only seven cycles in eight, so it takes
 16 x 8/7 = 18.3 cycles per block during setup and 16 without. The inverter, for
 its part, needs 128 issues for an 8x8 block, so at one cycle in eight it takes at
-least 1,024 cycles per block while apply streams. The lane arithmetic is the same
-in both cases, and only the timing changes.
+least 1,024 cycles per block while apply requests the lanes in every cycle. The
+lane arithmetic is the same in both cases, and only the timing changes.
 
 
 Apply
@@ -738,7 +738,7 @@ of step k is the cycle in which the last candidate of column k leaves a lane.
 The budget leaves 14 cycles of margin. It is conservative, because the reciprocal
 can start from the running maximum in cycle 1 without waiting for the pivot row,
 which saves five cycles a step. At two lanes the 400-cycle figure does not apply,
-because every step needs twice the issues.
+because every step needs twice the issues. It holds at eight lanes as well.
 
 Pivot loop
 ----------
@@ -777,10 +777,13 @@ blocks take 64/``LANES`` cycles each in steady state, which is the figure
 ``apply_block_cycles``. At four lanes that is 16 cycles, with one store read every
 two cycles and two blocks in flight. The four contexts issue in turn, so each
 context's next issue falls four cycles after its previous one, when its
-sum leaves the lane. While the inverter has work the figure is 18.3 (see Lanes
-and their sharing), so the ``workload`` run measures ``apply_block_cycles`` in a
-window in which no setup is in progress and takes power over a window in which
-both run.
+sum leaves the lane. Each slot takes 32 cycles for an 8x8 block, and every
+iteration starts again in slot 0, so an iteration of B such blocks takes about
+32 x ceil(B / ``APPLY_SLOTS``) cycles. The figure 64/``LANES`` holds when B is a
+multiple of ``APPLY_SLOTS``. While the inverter has work the figure is 18.3 (see
+Lanes and their sharing), so the ``workload`` run measures ``apply_block_cycles``
+in a window in which no setup is in progress and takes power over a window in
+which both run.
 
 Port budgets
 ------------

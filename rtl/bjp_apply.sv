@@ -925,8 +925,8 @@ module bjp_apply
 
   // at_boundary is low whenever residual_ready is high, because a beat taken
   // then starts an iteration. It rises only in the cycle after iteration_done,
-  // so the sequencer has counted that iteration before a switch clears
-  // ITERATIONS.
+  // so a waiting switch clears ITERATIONS at the edge at which the sequencer
+  // would count that iteration, and the clear wins: that iteration is not counted.
   always_ff @(posedge clk) begin
     if (reset) begin
       iterations_open <= '0;
