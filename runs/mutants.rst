@@ -214,9 +214,11 @@ register read. Nine of the twelve changed none of these lines, and three (seed 3
        operand buffer and hold back some elimination reads. In the resets run three
        blocks were taken at the CSR port 6 cycles earlier, and no value or
        ``INVERT_CYCLES`` count changed.
-     - The interface, section Streams, lets ``csr_ready`` fall in any cycle without a
-       transfer, and section Where requests meet leaves the order of the inverter's and
-       the extractor's queue writes free, since it never changes a value.
+     - The interface, section CSR stream, lets ``csr_ready`` fall while a
+       ``block_start`` beat waits for a free slot, and the slot is freed when the inverter
+       is done with its block, which the specification bounds but does not fix to a
+       cycle. Section Where requests meet leaves the order of the inverter's and the
+       extractor's queue writes free, since it never changes a value.
    * - 3
      - ``bjp_work_ram``
      - 116
@@ -271,8 +273,8 @@ register read. Nine of the twelve changed none of these lines, and three (seed 3
        every other cycle, because a slot requests at most every other cycle, and
        ``apply_block_cycles`` stays 16.
      - The specification, section Apply, fixes the block order and the steady-state
-       figure, not the cycle of each beat. The interface, section Streams, leaves the
-       timing of ``result_valid`` and ``residual_ready`` free.
+       figure, not the cycle of each beat. The interface, sections Residual stream and
+       Result stream, leaves the timing of ``residual_ready`` and ``result_valid`` free.
 
 Two descriptions in the report name a net by an alias. At line 116 the core reset (shown
 as ``u_lanes.lanes[0].u_fma.reset``) is inverted only where it enters the enable of one
