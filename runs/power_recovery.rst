@@ -413,3 +413,23 @@ every table point, and the clean run of ``3ca6f57`` ended with exit 0 on the sam
 because they time the slews with the hand-off's own constraints; the targets are judged on
 the hand-off's reports, and the counted figures on ``make check-power``.
 
+
+Sizing for power on the 2.1 layout
+----------------------------------
+
+After the clean run of ``3ca6f57`` we asked whether the lanes' cells are larger than
+their timing needs, since sizing down is the one change left that reaches full load
+without touching the datapath. The layout was rebuilt from commit ``94816ec`` (the
+documents changed and one comment, so the final DEF and netlist came out byte-equal to
+the clean run's), and ``make check-power`` on it gave the same counted full load,
+15.310 mW at 1 GHz. On a copy of that build the global-route stage then gave every
+path's setup slack above its 10 ps margin to the layout tool's power recovery (cells
+sized down or moved to RVT), after its hold repair and before the incremental route.
+
+The recovery sized no cell and removed no buffer. Cell area went from 14,610 to
+14,606 um2, setup at the end of the stage stayed at +22.74 ps and hold moved from
++2.45 to +3.61 ps, and the power with default activity at SS stayed at 108 mW. The
+worst endpoint when the recovery ran was in the lanes,
+``u_lanes.lanes[0].u_fma.product_sum[32]``, at +23.2 ps, so the lanes' cells already
+have the sizes that 1 GHz needs. The trial stopped at global route and was not taken,
+and the full-load miss stays as above.

@@ -361,3 +361,12 @@ the utilisation counts cells, taps and macros over the core.
      - 431 tracks
      - 0 judged markers
      - SIGNOFF PASS with the release bars, 30 checks, lock included, record 28 of 28; 37 minutes
+   * - power recovery by sizing at global route (``power_recovery.rst``)
+     - ``94816ec`` with the recovery added to a copy of the global-route stage
+     - global route
+     - +22.74 ps (+22.74 without the recovery)
+     - 0
+     - +3.61 ps (+2.45)
+     - 1,061 tracks before the reroute passes (1,065)
+     - n/a
+     - 14,606 um2 (14,610), 58%; no cell sized, counted full load unchanged; not taken

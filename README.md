@@ -83,7 +83,9 @@ workload window, so their gates stay open. The tree's changes were the only ones
 full load: the 40 ps skew bound took the branches from 2.256 to 2.002 mW, the 55 ps leaf aim
 costs the flops' clock pins a little, and a tree without BUFx12f was later and larger and
 was not taken. What is left is the lanes' datapath itself (run record, Release 2.1 against
-2.0.1). The hand-off's model check failed at SS in the first clean run of 2.1: three late
+2.0.1). A trial that gave all spare setup slack to sizing down at global route changed no
+cell, because the lanes hold the block's worst paths (run record, Sizing for power on the 2.1
+layout). The hand-off's model check failed at SS in the first clean run of 2.1: three late
 clock-to-output arcs of the models read 1.056 to 1.149 ps later than the routed block. The
 model writer's table of `result_data[47]` stood 1.2 ps above the routed block's timing at each
 of its points, so the clock-to-output arcs of every model are now timed flat by the sign-off
