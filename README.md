@@ -29,7 +29,9 @@ and the hand-off package with the constraints and power of both grades (161 minu
 Both sign-off runs ended **SIGNOFF PASS** with 29 checks each, lock included, every own check
 passed at both grades, and the package is complete with its model check and manifest. The
 layout is byte for byte that of the first clean run of 2.1 (`f3c1072`), whose model check had
-failed at SS. On this layout `signoff run signoff/bjp_1ghz.toml --release` ended **SIGNOFF
+failed at SS. A later build of `94816ec`, which changed only documents and one RTL comment,
+gave the same final DEF, netlist and GDS byte for byte, and `make check-power` on it the same
+counted figures. On this layout `signoff run signoff/bjp_1ghz.toml --release` ended **SIGNOFF
 PASS** with the release bars (30 checks, lock included, record 28 of 28 against the clean run's
 figures, 51 minutes), and so did `signoff run signoff/bjp.toml --release` (30 checks, record 28
 of 28, 37 minutes): release 2.1 is made. Records: [runs/power_recovery.rst](runs/power_recovery.rst),
